@@ -151,6 +151,12 @@ An observation is written to the incoming bank at the address given by its
 track ID, as valid with a clear outlier flag. When a frame holds two
 observations with the same track ID, the later one is kept.
 
+The block takes a track ID to name one feature over the whole window. A
+source may give a lost track's ID to a new feature only after ``LANES``
+windows have started without an observation of that ID. An ID reused sooner
+is solved together with the old feature's observations that are still in the
+window, and the track is usually rejected.
+
 A frame end closes the frame. From the transfer of a frame end until its
 window starts (or the frame is dropped), ``obs_ready`` is low, except that
 ``obs_ready`` can stay high for the cycle right after the frame end. A beat
@@ -282,7 +288,7 @@ Address  Name           Access Reset        Fields
                                             [3] pose waiting, [15:8] frames dropped,
                                             [23:16] poses dropped
 0x014    ``COUNTS``     RO     0x00000000   [15:0] windows finished,
-                                            [31:16] records sent
+                                            [31:16] records produced
 ======== ============== ====== ============ ==========================================
 
 Unused bits read as zero, and writes to them are ignored. The core counters

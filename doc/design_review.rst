@@ -1,0 +1,75 @@
+.. ===========================================================================
+.. design_review.rst : review findings against the plan and their fixes
+.. ===========================================================================
+
+###########################################
+Chumphon-TVU design review record
+###########################################
+
+1. Scope
+========
+
+The plan (architecture and floorplan) was reviewed against the requirements
+by reviewers who took no part in it. They worked concrete cases through the
+plan and reported only faults that they could show. A second set of cases
+came from a later reading of the plan and the requirements. Every finding is
+kept here with its fix and the test or run that covers it. Where a test is
+not yet run, the column says so.
+
+2. Findings
+===========
+
+The findings of the first review, all accepted, are given in the following
+table.
+
+== ======== ============================================== ============================================== =================================================
+#  Severity Failing case                                   Fix                                            Covered by
+== ======== ============================================== ============================================== =================================================
+1  serious  Three reciprocals in a chain with two-stage    Solve latency budgeted at 56 cycles, a new     Reservation table (block specification 6.2);
+            multipliers need 37 to 52 cycles, so a 32-     solve every 24 cycles, solves interleaved in   solver unit bench at the worst chain;
+            cycle solve and two serial solves per track    shared units, one reciprocal unit.             bench run ``test=workload`` (track interval).
+            cannot fit 80 cycles.
+2  serious  A track lives longer than two intervals, so a  Tracks on a 72-cycle grid, up to five in        Bench runs ``test=workload`` and
+            four-entry FIFO with two entries per track     flight, rows kept for four, terms recomputed   ``test=backpressure``.
+            admits two tracks and the interval exceeds 80. in pass two, a 16-entry record FIFO.
+3  serious  Gate products of 18-bit rows with the 24-bit   The point is scaled by a shared power of two   Bench run ``test=limits``; lane unit bench over
+            point need two multiplier passes.              to 18 bits, the homogeneous term alike.        k = 0 to 6 and the threshold boundary.
+4  serious  A split track needs a third solve, which the   Every track reserves three solver issues, so   Bench run ``test=splits`` (splits in every slot).
+            static schedule cannot absorb.                 both segments solve together.
+5  serious  A LEF with the notch obstructed blocks the     Bounding-box size, an OVERLAP obstruction      Own LEF check. Not yet run: no LEF is built.
+            tracker's cells and its routes to ``obs_``.    shaped as the L, no obstruction in the notch.
+6  serious  A configuration acknowledge held to a window   The core takes each transfer at once into a    Bench run ``test=resets`` (each reset alone,
+            start can stall APB forever, and a reset of    shadow, the APB side sends its register set    writes racing each reset).
+            one side leaves the two copies apart.          over and over, no window without a copy.
+7  serious  Pairing by arrival order pairs every later     Frame tags on frame ends and pose beats, and   Bench run ``test=tags``.
+            frame with the wrong pose after a lost pose.   pairing by tag with the older item dropped.
+8  serious  A registered ready stays high in the cycle in  Ready and valid outputs are gated low in each  Bench assertion in every run; four-state reset
+            which the synchronized reset acts, and a beat  cycle of the synchronized reset. A beat after  simulation. Not yet run: the four-state script.
+            after a frame end could overwrite the frame.   a frame end waits in the skid buffer.
+9  serious  Upright banks in the north arm leave a 16 um   Banks as two rows of teeth on the outer        Placement density map and picture; CI
+            strip for three lanes and blockages cover the  edges, lanes between their banks, halos and   floorplan check.
+            lanes' own sites.                              no blockage on lane sites.
+10 moderate A record could leave with fewer than three     The drop rule is applied again after the       Bench run ``test=splits``.
+            inliers after the second gate.                 second gate, with no third solve.
+11 moderate The window figure counted from frame end       ``window_cycles`` counts from window start,    Bench run ``test=workload``.
+            covered about two windows.                     with frames paced by the bench.
+12 minor    Memory area and unit totals were miscounted.   Figures recounted, then replaced by the first  First synthesis, recorded in runs/.
+                                                           synthesis.
+== ======== ============================================== ============================================== =================================================
+
+The cases of the second reading are given in the following table.
+
+== ======== ============================================== ============================================== =================================================
+#  Severity Failing case                                   Fix                                            Covered by
+== ======== ============================================== ============================================== =================================================
+13 serious  After ``rst_n`` alone between a frame end and  When a frame and a pose wait with different    Bench run ``test=tags``; model case ``tags``.
+            its pose, the pose waits for a frame that      tags, the older one by modulo-16 distance is
+            will not come and replaces every later frame.  dropped and only its link reopens.
+14 serious  A track with fewer than three usable           Stored flags only leave observations out of    Model case ``limits``; bench run ``test=limits``.
+            observations is flagged as outlier in every    pass one. Flags are written only for a track
+            window and never recovers.                     that keeps a segment, else left unchanged.
+15 moderate A track ID reused by the tracker within the    The interface specification restricts reuse    Model case ``reuse`` shows the behaviour of a
+            window is solved with the old feature.         to IDs unseen for ``LANES`` windows.           reuse inside the window.
+16 serious  With an eight-entry FIFO a sink at 60 cycles   16-entry FIFO, the new track counted in the    Bench run ``test=backpressure`` with a sink that
+            per record blocks starts and breaks 20 us.     admission, starts only on the 72-cycle grid.   takes a record every 60 cycles.
+== ======== ============================================== ============================================== =================================================
