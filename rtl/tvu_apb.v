@@ -1,0 +1,131 @@
+// ===========================================================================
+// tvu_apb.v : APB configuration and status registers
+// ===========================================================================
+
+module tvu_apb #(
+    parameter LANES = 8
+) (
+    input         pclk,
+    input         rst,
+
+    input  [11:0] apb_paddr,
+    input         apb_psel,
+    input         apb_penable,
+    input         apb_pwrite,
+    input  [31:0] apb_pwdata,
+    output [31:0] apb_prdata,
+    output        apb_pready,
+    output        apb_pslverr,
+
+    output [34:0] cfg_word,
+    input  [55:0] status_word,
+    input         status_load
+);
+
+    // -----------------------------------------------------------------------
+    // Register map
+    // -----------------------------------------------------------------------
+
+    localparam [9:0] WORD_ID        = 10'd0;
+    localparam [9:0] WORD_THRESH    = 10'd1;
+    localparam [9:0] WORD_MIN_DEPTH = 10'd2;
+    localparam [9:0] WORD_SPLIT     = 10'd3;
+    localparam [9:0] WORD_STATUS    = 10'd4;
+    localparam [9:0] WORD_COUNTS    = 10'd5;
+
+    localparam [31:0] ID_VALUE = {16'h5456, LANES[7:0], 8'h01};
+
+    reg [15:0] thresh;
+    reg [15:0] min_depth;
+    reg [2:0]  split;
+    reg [55:0] image;
+
+    // -----------------------------------------------------------------------
+    // Decode in the setup phase
+    // -----------------------------------------------------------------------
+
+    wire [9:0] word  = apb_paddr[11:2];
+    wire       setup = apb_psel & ~apb_penable;
+    wire       access = apb_psel & apb_penable;
+
+    wire hit_id        = (word == WORD_ID);
+    wire hit_thresh    = (word == WORD_THRESH);
+    wire hit_min_depth = (word == WORD_MIN_DEPTH);
+    wire hit_split     = (word == WORD_SPLIT);
+    wire hit_status    = (word == WORD_STATUS);
+    wire hit_counts    = (word == WORD_COUNTS);
+
+    wire writable = hit_thresh | hit_min_depth | hit_split;
+    wire readable = writable | hit_id | hit_status | hit_counts;
+    wire error    = apb_pwrite ? ~writable : ~readable;
+
+    reg [31:0] read_value;
+
+    always @(*) begin
+        case (1'b1)
+            hit_id:        read_value = ID_VALUE;
+            hit_thresh:    read_value = {16'd0, thresh};
+            hit_min_depth: read_value = {16'd0, min_depth};
+            hit_split:     read_value = {29'd0, split};
+            hit_status:    read_value = {8'd0, image[23:8], 4'd0, image[3:0]};
+            hit_counts:    read_value = image[55:24];
+            default:       read_value = 32'd0;
+        endcase
+    end
+
+    reg [31:0] prdata_q;
+    reg        pslverr_q;
+    reg        write_thresh;
+    reg        write_min_depth;
+    reg        write_split;
+
+    always @(posedge pclk) begin
+        prdata_q <= (setup & ~apb_pwrite & ~error) ? read_value : 32'd0;
+    end
+
+    always @(posedge pclk) begin
+        if (rst) begin
+            pslverr_q       <= 1'b0;
+            write_thresh    <= 1'b0;
+            write_min_depth <= 1'b0;
+            write_split     <= 1'b0;
+        end else begin
+            pslverr_q       <= setup & error;
+            write_thresh    <= setup & apb_pwrite & hit_thresh;
+            write_min_depth <= setup & apb_pwrite & hit_min_depth;
+            write_split     <= setup & apb_pwrite & hit_split;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Registers
+    // -----------------------------------------------------------------------
+
+    always @(posedge pclk) begin
+        if (rst) begin
+            thresh    <= 16'h0148;
+            min_depth <= 16'h0100;
+            split     <= 3'd2;
+        end else if (access) begin
+            if (write_thresh)
+                thresh <= apb_pwdata[15:0];
+            if (write_min_depth)
+                min_depth <= apb_pwdata[15:0];
+            if (write_split)
+                split <= apb_pwdata[2:0];
+        end
+    end
+
+    always @(posedge pclk) begin
+        if (rst)
+            image <= 56'd0;
+        else if (status_load)
+            image <= status_word;
+    end
+
+    assign apb_prdata  = prdata_q;
+    assign apb_pready  = ~rst;
+    assign apb_pslverr = pslverr_q;
+    assign cfg_word    = {split, min_depth, thresh};
+
+endmodule
