@@ -32,7 +32,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +timing",
+      "+test=splits +timing",
+      "+test=limits +timing",
+      "+test=tags +timing",
+      "+test=backpressure +case=splits3 +seed=2",
+      "+test=core_reset +case=small +second_case=splits1 +seed=3",
+      "+test=apb_reset +case=splits3 +seed=4",
+      "+test=resets +case=small +seed=5",
+      "+test=registers +seed=6",
+      "+test=random +case=small +seed=7",
+      "+test=random +case=tags +seed=8",
+      "+test=random +case=reuse +seed=9"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/tvu_model.py",

@@ -41,11 +41,11 @@ module tvu_apb #(
     reg [55:0] image;
 
     // -----------------------------------------------------------------------
-    // Decode in the setup phase
+    // Decode
     // -----------------------------------------------------------------------
 
     wire [9:0] word  = apb_paddr[11:2];
-    wire       setup = apb_psel & ~apb_penable;
+    wire       setup  = apb_psel & ~apb_penable;
     wire       access = apb_psel & apb_penable;
 
     wire hit_id        = (word == WORD_ID);
@@ -75,27 +75,17 @@ module tvu_apb #(
 
     reg [31:0] prdata_q;
     reg        pslverr_q;
-    reg        write_thresh;
-    reg        write_min_depth;
-    reg        write_split;
 
+    // The setup phase can fall in the last reset cycle, so these two
+    // registers take no reset and the writes are decoded in the access phase.
     always @(posedge pclk) begin
-        prdata_q <= (setup & ~apb_pwrite & ~error) ? read_value : 32'd0;
+        prdata_q  <= (setup & ~apb_pwrite & ~error) ? read_value : 32'd0;
+        pslverr_q <= setup & error;
     end
 
-    always @(posedge pclk) begin
-        if (rst) begin
-            pslverr_q       <= 1'b0;
-            write_thresh    <= 1'b0;
-            write_min_depth <= 1'b0;
-            write_split     <= 1'b0;
-        end else begin
-            pslverr_q       <= setup & error;
-            write_thresh    <= setup & apb_pwrite & hit_thresh;
-            write_min_depth <= setup & apb_pwrite & hit_min_depth;
-            write_split     <= setup & apb_pwrite & hit_split;
-        end
-    end
+    wire write_thresh    = access & apb_pwrite & hit_thresh;
+    wire write_min_depth = access & apb_pwrite & hit_min_depth;
+    wire write_split     = access & apb_pwrite & hit_split;
 
     // -----------------------------------------------------------------------
     // Registers
@@ -106,7 +96,7 @@ module tvu_apb #(
             thresh    <= 16'h0148;
             min_depth <= 16'h0100;
             split     <= 3'd2;
-        end else if (access) begin
+        end else begin
             if (write_thresh)
                 thresh <= apb_pwdata[15:0];
             if (write_min_depth)
