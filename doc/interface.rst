@@ -16,7 +16,8 @@ Configuration and status use APB on its own clock. Everything a verification
 engineer needs at the pins is given here. The arithmetic and the schedule are
 given in the block specification (sections 4 to 7).
 
-``LANES`` is 8. The block holds ``LANES + 1`` observation banks.
+``LANES`` is 6, so the block holds seven observation banks. The choice is
+explained in the block specification, section 1.3.
 
 2. Clocks and resets
 ====================
@@ -279,7 +280,7 @@ ignored. The map is given in the following table.
 ======== ============== ====== ============ ==========================================
 Address  Name           Access Reset        Fields
 ======== ============== ====== ============ ==========================================
-0x000    ``ID``         RO     0x54560801   [31:16] 0x5456, [15:8] ``LANES``, [7:0] 1
+0x000    ``ID``         RO     0x54560601   [31:16] 0x5456, [15:8] ``LANES``, [7:0] 1
 0x004    ``THRESH``     RW     0x00000148   [15:0] residual threshold, unsigned Q0.16
 0x008    ``MIN_DEPTH``  RW     0x00000100   [15:0] minimum depth, unsigned Q4.12
 0x00C    ``SPLIT``      RW     0x00000002   [2:0] split run length, 0 never splits

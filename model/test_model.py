@@ -150,11 +150,15 @@ def test_segments():
         check('segments %s/%d' % (pattern, split), result == (expected_a, expected_b), str(result))
 
 
+# The hand-made tracks below are drawn for a window of eight frames.
+SIZE = 8
+
+
 def track_words(observations, m):
-    words = [0] * (model.LANES + 1)
-    poses = [[0] * 12 for _ in range(model.LANES + 1)]
+    words = [0] * (SIZE + 1)
+    poses = [[0] * 12 for _ in range(SIZE + 1)]
     for slot, (pose, u, v, flag) in observations.items():
-        bank = model.slot_bank(slot, m)
+        bank = model.slot_bank(slot, m, SIZE)
         words[bank] = model.bank_word(u, v, 1, flag)
         poses[bank] = pose
     return words, poses
@@ -164,7 +168,7 @@ def test_track():
     # cameras on a line across a point at (0.5, 0.25, 4)
     point = (0.5, 0.25, 4.0)
     observations = {}
-    for slot in range(model.LANES):
+    for slot in range(SIZE):
         shift = 0.2 * slot
         pose = [1 << 14, 0, 0, int(-shift * 16384), 0, 1 << 14, 0, 0, 0, 0, 1 << 14, 0]
         u = round((point[0] - shift) / point[2] * 16384)
@@ -175,28 +179,28 @@ def test_track():
 
     m = 4
     words, poses = track_words(observations, m)
-    records, new_words = model.verify_track(words, poses, m, (0x148, 0x100, 1), track=9, tag=5)
+    records, new_words = model.verify_track(words, poses, m, (0x148, 0x100, 1), lanes=SIZE, track=9, tag=5)
     check('track records', [(r['segment'], r['mask'], r['count']) for r in records] == [(0, 0x07, 3), (1, 0xF0, 4)],
           str(records))
     check('track point', all(abs(r['x'] - 2048) < 8 and abs(r['z'] - 16384) < 64 for r in records))
-    check('track slot 0 cleared', new_words[model.slot_bank(0, m)] == 0)
-    check('track outlier flagged', new_words[model.slot_bank(3, m)] & 1 == 1)
-    check('track member clear', new_words[model.slot_bank(5, m)] & 1 == 0)
+    check('track slot 0 cleared', new_words[model.slot_bank(0, m, SIZE)] == 0)
+    check('track outlier flagged', new_words[model.slot_bank(3, m, SIZE)] & 1 == 1)
+    check('track member clear', new_words[model.slot_bank(5, m, SIZE)] & 1 == 0)
     check('track incoming untouched', new_words[m] == words[m])
 
     # one segment of three dropped: flags stay as stored
     short = {slot: observations[slot] for slot in (1, 2)}
     short[6] = (observations[6][0], observations[6][1], observations[6][2], 1)
     words, poses = track_words(short, m)
-    records, new_words = model.verify_track(words, poses, m, (0x148, 0x100, 1))
-    check('track stored flag member', [r['mask'] for r in records] == [0x46] and new_words[model.slot_bank(6, m)] & 1 == 0)
+    records, new_words = model.verify_track(words, poses, m, (0x148, 0x100, 1), lanes=SIZE)
+    check('track stored flag member', [r['mask'] for r in records] == [0x46] and new_words[model.slot_bank(6, m, SIZE)] & 1 == 0)
 
     # two observations: no segment, stored flags kept
     del short[1]
     short[2] = (short[2][0], short[2][1], short[2][2], 1)
     words, poses = track_words(short, m)
-    records, new_words = model.verify_track(words, poses, m, (0x148, 0x100, 1))
-    check('track short', records == [] and new_words[model.slot_bank(2, m)] == words[model.slot_bank(2, m)])
+    records, new_words = model.verify_track(words, poses, m, (0x148, 0x100, 1), lanes=SIZE)
+    check('track short', records == [] and new_words[model.slot_bank(2, m, SIZE)] == words[model.slot_bank(2, m, SIZE)])
 
     record = {'x': -5, 'y': 123456, 'z': -(1 << 23), 'mask': 0xA5, 'tag': 13, 'track': 201, 'segment': 1, 'count': 4}
     check('record pack', model.unpack_record(model.pack_record(record)) == record)
@@ -208,8 +212,8 @@ def test_track():
 # ---------------------------------------------------------------------------
 
 def test_window():
-    check('bank map', [model.slot_bank(s, 1) for s in range(8)] == [2, 3, 4, 5, 6, 7, 8, 0])
-    check('bank map wrap', [model.slot_bank(s, 8) for s in range(8)] == [0, 1, 2, 3, 4, 5, 6, 7])
+    check('bank map', [model.slot_bank(s, 1, SIZE) for s in range(8)] == [2, 3, 4, 5, 6, 7, 8, 0])
+    check('bank map wrap', [model.slot_bank(s, 8, SIZE) for s in range(8)] == [0, 1, 2, 3, 4, 5, 6, 7])
 
     pose = [1 << 14, 0, 0, 0, 0, 1 << 14, 0, 0, 0, 0, 1 << 14, 0]
     frames = [([], 3), ([], 4), ([], 9), ([], 10)]

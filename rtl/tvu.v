@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module tvu #(
-  parameter LANES = 8
+  parameter LANES = 6
 ) (
   input          clk,
   input          rst_n,

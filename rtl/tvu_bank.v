@@ -142,7 +142,7 @@ module tvu_bank #(
     reg [17:0] pose_a_q;
     reg [17:0] pose_b_q;
 
-    function [17:0] entry_at;
+    function automatic [17:0] entry_at;
         input [215:0] store;
         input [3:0]   index;
         begin

@@ -102,7 +102,7 @@ module tvu_lane #(
   reg [4:0] in_seg_b;
   reg [7:0] id [0:4];
 
-  integer b;
+  integer bucket;
 
   always @(posedge clk) begin
     if (rst | win_start) begin
@@ -279,8 +279,8 @@ module tvu_lane #(
     slot2 <= slot1;
     slot3 <= slot2;
     id[0] <= trk_id;
-    for (b = 1; b < 5; b = b + 1) begin
-      id[b] <= id[b-1];
+    for (bucket = 1; bucket < 5; bucket = bucket + 1) begin
+      id[bucket] <= id[bucket-1];
     end
   end
 
@@ -314,7 +314,7 @@ module tvu_lane #(
     point_ok <= pt_ok;
   end
 
-  // scale exponent
+  // scale exponent k
   reg [1:0] scale_kind;
   reg [1:0] round_kind;
   reg [2:0] scale;
@@ -357,7 +357,7 @@ module tvu_lane #(
 
   // Xs = sat(rne(X, k), 18). The quotient always fits 18 bits for the chosen
   // k, so the only saturation is a round-up from 2^17 - 1, which is skipped.
-  function [17:0] scale_round;
+  function automatic [17:0] scale_round;
     input [23:0] value;
     input [2:0]  shift;
     reg   [24:0] extended;
@@ -378,7 +378,7 @@ module tvu_lane #(
                               scale_round(point_y, scale),
                               scale_round(point_x, scale)};
 
-  // A holds point A until point B arrives, G feeds the gate
+  // point A waits for point B, the gate reads gate_point
   reg  [57:0] point_a;
   reg  [57:0] gate_point;
   wire        point_a_clk;
@@ -454,7 +454,7 @@ module tvu_lane #(
   localparam SOURCE_DEPTH  = 3'd7;
 
   // term k uses rows i and l
-  function [1:0] pair_i;
+  function automatic [1:0] pair_i;
     input [3:0] k;
     case (k)
       4'd0, 4'd6:        pair_i = 2'd0;
@@ -463,7 +463,7 @@ module tvu_lane #(
     endcase
   endfunction
 
-  function [1:0] pair_l;
+  function automatic [1:0] pair_l;
     input [3:0] k;
     case (k)
       4'd0, 4'd1, 4'd3:  pair_l = 2'd0;
@@ -531,7 +531,7 @@ module tvu_lane #(
   end
 
   // ring read, slot code 2 is slot 3
-  function [17:0] ring;
+  function automatic [17:0] ring;
     input [1:0]   slot;
     input [2:0]   index;
     input [143:0] newest;

@@ -9,11 +9,12 @@ module tvu_mul18 (
   output signed [35:0] p
 );
 
-  // sign-extension constant of the nine rows, minus 2^(18+2i) each
+  // Each row enters with its sign bit inverted, worth 2^(18+2i) too much. The
+  // constant row takes the sum of those weights off again, modulo 2^36.
   localparam [35:0] SIGN_FIX = 36'hAAAAC0000;
 
   // carry-save adder, returns {carry, sum}
-  function [71:0] csa;
+  function automatic [71:0] csa;
     input [35:0] x;
     input [35:0] y;
     input [35:0] z;
@@ -44,7 +45,7 @@ module tvu_mul18 (
 
       assign negate[i] = minus;
 
-      // the top bit enters inverted, the constant row restores the weight
+      // the negate bit of a row sits two places below the next row
       if (i == 0) begin : first
         assign row[0] = {17'd0, ~bits[18], bits[17:0]};
       end else begin : next
@@ -53,6 +54,7 @@ module tvu_mul18 (
     end
   endgenerate
 
+  // constant row, with the negate bit of the last row
   assign row[9] = SIGN_FIX | ({35'd0, negate[8]} << 16);
 
   // 10 -> 7

@@ -73,7 +73,7 @@ module tvu_seq #(
   // -------------------------------------------------------------------------
 
   // The rotation is held one-hot, so a rotation is one AND-OR level.
-  function [LANES-1:0] to_slots;
+  function automatic [LANES-1:0] to_slots;
     input [LANES-1:0] lanes;
     input [LANES-1:0] rotation;
     integer           s;
@@ -86,7 +86,7 @@ module tvu_seq #(
     end
   endfunction
 
-  function [LANES-1:0] to_lanes;
+  function automatic [LANES-1:0] to_lanes;
     input [LANES-1:0] slots;
     input [LANES-1:0] rotation;
     integer           i;
@@ -99,7 +99,7 @@ module tvu_seq #(
     end
   endfunction
 
-  function [3:0] population;
+  function automatic [3:0] population;
     input [LANES-1:0] bits;
     integer           b;
     begin

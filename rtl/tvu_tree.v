@@ -21,7 +21,7 @@ module tvu_tree #(
 );
 
   // rows left after each level of 3:2 compression
-  function integer rows_after;
+  function automatic integer rows_after;
     input integer rows;
     input integer levels;
     integer level;
@@ -35,7 +35,7 @@ module tvu_tree #(
     end
   endfunction
 
-  function integer level_count;
+  function automatic integer level_count;
     input integer rows;
     begin
       level_count = 0;

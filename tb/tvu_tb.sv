@@ -18,7 +18,7 @@ module tvu_tb;
   localparam logic [11:0] ADDR_STATUS    = 12'h010;
   localparam logic [11:0] ADDR_COUNTS    = 12'h014;
 
-  localparam logic [31:0] RESET_ID        = 32'h5456_0801;
+  localparam logic [31:0] RESET_ID        = 32'h5456_0601;
   localparam logic [31:0] RESET_THRESH    = 32'h0000_0148;
   localparam logic [31:0] RESET_MIN_DEPTH = 32'h0000_0100;
   localparam logic [31:0] RESET_SPLIT     = 32'h0000_0002;
