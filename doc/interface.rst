@@ -302,7 +302,8 @@ handshake, so they lag the core by a few ``pclk`` cycles.
 ``apb_pready`` is high in every access phase outside reset, so every transfer
 takes two ``pclk`` cycles. A write to a read-only register or an access to an
 address outside the map completes with ``apb_pslverr`` high, and changes
-nothing. ``apb_prdata`` is zero for writes and for errors.
+nothing. ``apb_prdata`` is zero outside the access phase of a read, and
+for errors. ``apb_pslverr`` is low outside an access phase.
 
 6.3 Configuration and status handshake
 --------------------------------------

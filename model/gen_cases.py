@@ -265,7 +265,8 @@ def case_workload():
     for track in range(model.TRACKS):
         pattern = ''.join('o' if rng.random() < 0.01 else 'i' for _ in poses)
         tracks[track] = scene_observations(rng, poses, pattern)
-    case = Case('workload', note='11 frames of 256 long tracks, sparse single outliers')
+    case = Case('workload', (DEFAULT_CFG[0], DEFAULT_CFG[1], 0),
+                note='11 frames of 256 long tracks, sparse single outliers, SPLIT = 0')
     fill_case(case, poses, tracks, shuffle_seed=102)
     return case
 

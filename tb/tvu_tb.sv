@@ -544,6 +544,10 @@ module tvu_tb;
         fail($sformatf("apb_pready low in an access phase outside reset (address %03h)", apb_paddr));
       if (apb_psel && apb_penable && apb_pready === 1'b1 && $isunknown({apb_pslverr, apb_prdata}))
         fail("unknown value on apb_prdata or apb_pslverr");
+      if (!apb_quiet && !(apb_psel && apb_penable && !apb_pwrite) && apb_prdata !== 32'd0)
+        fail($sformatf("apb_prdata %08h outside the access phase of a read", apb_prdata));
+      if (!apb_quiet && !(apb_psel && apb_penable) && apb_pslverr !== 1'b0)
+        fail("apb_pslverr high outside an access phase");
     end
   end
 
