@@ -25,10 +25,10 @@ table.
 == ======== ============================================== ============================================== =================================================
 #  Severity Failing case                                   Fix                                            Covered by
 == ======== ============================================== ============================================== =================================================
-1  serious  Three reciprocals in a chain with two-stage    Solve latency budgeted at 56 cycles, a new     Reservation table (block specification 6.2);
-            multipliers need 37 to 52 cycles, so a 32-     solve every 24 cycles, solves interleaved in   solver unit bench at the worst chain;
-            cycle solve and two serial solves per track    shared units, one reciprocal unit.             bench run ``test=workload`` (track interval).
-            cannot fit 80 cycles.
+1  serious  Three reciprocals in a chain with two-stage    A new solve every 24 cycles, solves            Reservation table (block specification 6.2);
+            multipliers need 37 to 52 cycles, so a 32-     interleaved in shared units with one           solver unit bench at the worst chain;
+            cycle solve and two serial solves per track    reciprocal unit, each solve started on its     bench run ``test=workload`` (track interval).
+            cannot fit 80 cycles.                          first sums and 70 cycles long.
 2  serious  A track lives longer than two intervals, so a  Tracks on a 72-cycle grid, up to five in        Bench runs ``test=workload`` and
             four-entry FIFO with two entries per track     flight, rows kept for four, terms recomputed   ``test=backpressure``.
             admits two tracks and the interval exceeds 80. in pass two, a 16-entry record FIFO.

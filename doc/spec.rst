@@ -11,7 +11,7 @@ Chumphon-TVU block specification
 
 Chumphon-TVU is the multi-frame track verifier of the visual-inertial
 odometry chip. It is one hard macro, module ``tvu``, signed off flat. It
-keeps a window of ``LANES = 8`` frames of feature observations in
+keeps a window of ``LANES = 6`` frames of feature observations in
 ``LANES + 1`` SRAM banks, triangulates every track over the window, rejects
 outlier observations, splits tracks at interior outlier runs, and sends
 verified track segments out. The pins, fields and registers are specified in
@@ -325,7 +325,7 @@ table.
 Path                                               Cycles
 ================================================== ============
 lane term register to solver input                 4
-solver issue to solver output register             56
+solver issue to solver output register             70
 solver output register to lane point register      2
 ================================================== ============
 
@@ -344,16 +344,16 @@ bank read                0                       bank port (residue 0)
 rows, 8 products         2 to 9                  lane multiplier (residues 2 to 9)
 terms, 18 products       10 to 27                lane multiplier (residues 10 to 27)
 term registers           14 to 30, even          lane term register
+pass-one solve issue     21                      solver (residue 21)
 pass-one sums complete   34                      solver input
-pass-one solve issue     35                      solver (residue 35)
 point at lanes           93                      lane point register
 gate one, 10 products    100 to 109              lane multiplier (residues 28 to 37)
 gate one flags           113                     lane flag register
 segment masks at lanes   118                     lane mask register
 terms, 18 products       118 to 135              lane multiplier (residues 46 to 63)
+segment A solve issue    141                     solver (residue 69)
 pass-two sums complete   142                     solver input
-segment A solve issue    155                     solver (residue 11)
-segment B solve issue    203                     solver (residue 59)
+segment B solve issue    189                     solver (residue 45)
 point A at lanes         213                     lane point register
 point B at lanes         261                     lane point register
 gate two, 10 products    280 to 289              lane multiplier (residues 64 to 73)
@@ -481,14 +481,16 @@ outputs ``sum_valid``, ``sum_k``, ``sum_pass2``, ``sum_a`` (40) and ``sum_b``
 7.4 Solver ports
 ----------------
 
-``tvu_solver`` takes the tree outputs. The sum with ``k = 8`` arrives at
-cycle 33 in pass one and at cycle 141 in pass two. The solver registers the
-sums it needs, issues pass one at cycle 35, segment A at 155 and segment B at
-203, and presents each point in its output register (``pt_valid``,
-``pt_kind``, ``pt_x``, ``pt_y``, ``pt_z``, ``pt_ok``) at cycles 91, 211 and
-259. The pass-two sums of the next track arrive from cycle 198, before
-segment B of this track issues, so the solver holds its own copy of the
-segment B sums.
+``tvu_solver`` takes the tree outputs. The sums with ``k = 0`` arrive at
+cycle 17 in pass one and at cycle 125 in pass two, and the sums with ``k = 8``
+at cycles 33 and 141. The solver converts every sum as it arrives and starts a
+solve before its last sums are in, because each operation reads its sums only
+after they are converted. It issues pass one at cycle 21, segment A at 141 and
+segment B at 189, and presents each point in its output register
+(``pt_valid``, ``pt_kind``, ``pt_x``, ``pt_y``, ``pt_z``, ``pt_ok``) at cycles
+91, 211 and 259. The pass-two sums of the next track arrive from cycle 197.
+Segment B reads each of its sums before the next track's sum with the same
+``k`` is stored, so the solver keeps a single set of segment B sums.
 
 7.5 Sequencer ports
 -------------------
