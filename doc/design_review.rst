@@ -29,7 +29,7 @@ table.
             multipliers need 37 to 52 cycles, so a 32-     interleaved in shared units with one           solver unit bench at the worst chain;
             cycle solve and two serial solves per track    reciprocal unit, each solve started on its     bench run ``test=workload`` (track interval).
             cannot fit 80 cycles.                          first sums and 70 cycles long.
-2  serious  A track lives longer than two intervals, so a  Tracks on a 72-cycle grid, up to five in        Bench runs ``test=workload`` and
+2  serious  A track lives longer than two intervals, so a  Tracks on a 72-cycle grid, up to five in       Bench runs ``test=workload`` and
             four-entry FIFO with two entries per track     flight, rows kept for four, terms recomputed   ``test=backpressure``.
             admits two tracks and the interval exceeds 80. in pass two, a 16-entry record FIFO.
 3  serious  Gate products of 18-bit rows with the 24-bit   The point is scaled by a shared power of two   Bench run ``test=limits``; lane unit bench over
@@ -47,7 +47,7 @@ table.
             which the synchronized reset acts, and a beat  cycle of the synchronized reset. A beat after  simulation. Not yet run: the four-state script.
             after a frame end could overwrite the frame.   a frame end waits in the skid buffer.
 9  serious  Upright banks in the north arm leave a 16 um   Banks as two rows of teeth on the outer        Placement density map and picture; CI
-            strip for three lanes and blockages cover the  edges, lanes between their banks, halos and   floorplan check.
+            strip for three lanes and blockages cover the  edges, lanes between their banks, halos and    floorplan check.
             lanes' own sites.                              no blockage on lane sites.
 10 moderate A record could leave with fewer than three     The drop rule is applied again after the       Bench run ``test=splits``.
             inliers after the second gate.                 second gate, with no third solve.

@@ -410,44 +410,44 @@ centre. The other units are joined directly.
 given in the following table. "lo" is bank ``INDEX`` and "hi" is bank
 ``INDEX + 1``. Lane ``INDEX`` uses lo when ``INDEX < m`` and hi otherwise.
 
-========================= ===== ======= ==================================================
-Port                      Dir   Width   Timing and meaning
-========================= ===== ======= ==================================================
-``win_start``             in    1       pulse at ``W + 1``; ``m`` is valid with it
-``m``                     in    4       incoming bank of the new window
-``trk_start``             in    1       cycle -1; a track starts at this grid point
-``trk_id``                in    8       cycle -1, with ``trk_start``
-``cfg_thresh``            in    16      static during a window
-``cfg_min_depth``         in    16      static during a window
-``bank_ce``               out   1       cycle 0 (read), 299 (write)
-``bank_we``               out   1       write enable, with ``bank_ce``
-``bank_addr``             out   8       with ``bank_ce``
-``bank_wdata``            out   34      with ``bank_we``
-``pose_idx_a``            out   4       pose entry index, operand port
-``pose_idx_b``            out   4       pose entry index, addend port
-``lo_rdata``, ``hi_rdata`` in   34      SRAM read data, cycle 1 for the read at 0
-``lo_pose_a``, ``hi_pose_a`` in 18      entry ``pose_idx_a`` of the cycle before
-``lo_pose_b``, ``hi_pose_b`` in 18      entry ``pose_idx_b`` of the cycle before
-``present``               out   1       cycle 2: the word's valid bit
-``stored_flag``           out   1       cycle 2: the word's outlier flag
-``term``                  out   37      term register, cycles 14 + 2k and 122 + 2k
-``term_valid``            out   1       high with each term
-``term_k``                out   4       term index k
-``term_pass2``            out   1       0 in pass one, 1 in pass two
-``term_mask_a``           out   1       lane in mask A for this term
-``term_mask_b``           out   1       lane in mask B for this term
-``pt_valid``              in    1       cycles 92 (pass one), 212 (A), 260 (B)
-``pt_kind``               in    2       1 pass one, 2 segment A, 3 segment B
-``pt_x``, ``pt_y``, ``pt_z`` in 24      point, Q11.12
-``pt_ok``                 in    1       solve not singular
-``flag1``                 out   1       cycle 113: gate one says outlier
-``seg_valid``             in    1       cycle 117
-``seg_a``, ``seg_b``      in    1       cycle 117: lane in segment A, B
-``flag2``                 out   1       cycle 293: gate two says outlier
-``fin_valid``             in    1       cycle 298
-``fin_keep``              in    1       cycle 298: the track keeps a segment
-``fin_member``            in    1       cycle 298: lane is in a kept segment
-========================= ===== ======= ==================================================
+============================== ===== ======= ==================================================
+Port                           Dir   Width   Timing and meaning
+============================== ===== ======= ==================================================
+``win_start``                  in    1       pulse at ``W + 1``; ``m`` is valid with it
+``m``                          in    4       incoming bank of the new window
+``trk_start``                  in    1       cycle -1; a track starts at this grid point
+``trk_id``                     in    8       cycle -1, with ``trk_start``
+``cfg_thresh``                 in    16      static during a window
+``cfg_min_depth``              in    16      static during a window
+``bank_ce``                    out   1       cycle 0 (read), 299 (write)
+``bank_we``                    out   1       write enable, with ``bank_ce``
+``bank_addr``                  out   8       with ``bank_ce``
+``bank_wdata``                 out   34      with ``bank_we``
+``pose_idx_a``                 out   4       pose entry index, operand port
+``pose_idx_b``                 out   4       pose entry index, addend port
+``lo_rdata``, ``hi_rdata``     in    34      SRAM read data, cycle 1 for the read at 0
+``lo_pose_a``, ``hi_pose_a``   in    18      entry ``pose_idx_a`` of the cycle before
+``lo_pose_b``, ``hi_pose_b``   in    18      entry ``pose_idx_b`` of the cycle before
+``present``                    out   1       cycle 2: the word's valid bit
+``stored_flag``                out   1       cycle 2: the word's outlier flag
+``term``                       out   37      term register, cycles 14 + 2k and 122 + 2k
+``term_valid``                 out   1       high with each term
+``term_k``                     out   4       term index k
+``term_pass2``                 out   1       0 in pass one, 1 in pass two
+``term_mask_a``                out   1       lane in mask A for this term
+``term_mask_b``                out   1       lane in mask B for this term
+``pt_valid``                   in    1       cycles 92 (pass one), 212 (A), 260 (B)
+``pt_kind``                    in    2       1 pass one, 2 segment A, 3 segment B
+``pt_x``, ``pt_y``, ``pt_z``   in    24      point, Q11.12
+``pt_ok``                      in    1       solve not singular
+``flag1``                      out   1       cycle 113: gate one says outlier
+``seg_valid``                  in    1       cycle 117
+``seg_a``, ``seg_b``           in    1       cycle 117: lane in segment A, B
+``flag2``                      out   1       cycle 293: gate two says outlier
+``fin_valid``                  in    1       cycle 298
+``fin_keep``                   in    1       cycle 298: the track keeps a segment
+``fin_member``                 in    1       cycle 298: lane is in a kept segment
+============================== ===== ======= ==================================================
 
 The lane's first grid point is at ``W + 4``, three cycles after it sees
 ``win_start``. Grid points follow every 72 cycles until the next

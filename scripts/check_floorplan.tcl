@@ -1,0 +1,378 @@
+# ===========================================================================
+# check_floorplan.tcl : placed database against floorplan and scan targets
+# ===========================================================================
+
+# Run in openroad with the database as FLOORPLAN_DB (default: the placed
+# database of the flow). Prints one line per item and exits 1 on any FAIL.
+
+if {[info exists ::env(FLOORPLAN_DB)]} {
+    set database $::env(FLOORPLAN_DB)
+} else {
+    set database build/flow/results/asap7/tvu/base/3_3_place_gp.odb
+}
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set failures 0
+proc item {name pass text} {
+    upvar failures failures
+    if {$pass} {
+        puts [format "PASS  %-22s %s" $name $text]
+    } else {
+        puts [format "FAIL  %-22s %s" $name $text]
+        incr failures
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Flow settings
+# ---------------------------------------------------------------------------
+
+set settings [dict create]
+set config [open flow/config.mk]
+foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+        dict set settings $key $value
+    }
+}
+close $config
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+set die [$block getDieArea]
+set width [expr {double([$die dx]) / $dbu}]
+set height [expr {double([$die dy]) / $dbu}]
+set points [[$block getDieAreaPolygon] getPoints]
+set vertices [$points size]
+set notch_x $width
+set notch_y $height
+for {set i 0} {$i < $vertices} {incr i} {
+    set point [$points get $i]
+    if {[$point getX] > [$die xMin] && [$point getX] < [$die xMax] &&
+        [$point getY] > [$die yMin] && [$point getY] < [$die yMax]} {
+        set notch_x [expr {double([$point getX]) / $dbu}]
+        set notch_y [expr {double([$point getY]) / $dbu}]
+    }
+}
+set notch_width [expr {$width - $notch_x}]
+set notch_height [expr {$height - $notch_y}]
+set ratio [expr {$width / $height}]
+
+# The polygon may repeat its first point at the end.
+item outline_l [expr {$vertices >= 6 && $vertices <= 7 && $notch_width > 0}] \
+    [format "%d vertices, inner corner (%.3f, %.3f)" $vertices $notch_x $notch_y]
+item outline_ratio [expr {abs($ratio / 1.6 - 1) <= 0.02}] \
+    [format "bounding box %.3f x %.3f um, %.4f:1 (1.6 within 2%%)" $width $height $ratio]
+item outline_notch [expr {abs($notch_width / $width - 0.40) <= 0.01 && abs($notch_height / $height - 0.45) <= 0.01}] \
+    [format "notch %.3f x %.3f um, %.1f%% x %.1f%% (40%% x 45%%)" \
+        $notch_width $notch_height [expr {100 * $notch_width / $width}] [expr {100 * $notch_height / $height}]]
+
+# ---------------------------------------------------------------------------
+# Utilization over the core L
+# ---------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set margin [expr {double([$core xMin]) / $dbu}]
+set core_l [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $notch_width * $notch_height}]
+
+# The floorplan figure counts the synthesized cells: scan flops at the area
+# of their plain twins, and no taps or port buffers, which come later.
+set db [ord::get_db]
+set cells 0.0
+set synthesized 0.0
+set macros 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macros [expr {$macros + $area}]
+        continue
+    }
+    if {[string match TAPCELL* [$master getName]]} continue
+    set cells [expr {$cells + $area}]
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
+    if {[regexp {^SDFHx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive flavour]} {
+        set plain [$db findMaster DFFHQNx${drive}_ASAP7_75t_$flavour]
+        set area [expr {double([$plain getWidth]) * [$plain getHeight] / $dbu / $dbu}]
+    }
+    set synthesized [expr {$synthesized + $area}]
+}
+set floorplan_share [expr {100 * ($synthesized + $macros) / $core_l}]
+set placed_share [expr {100 * ($cells + $macros) / $core_l}]
+item utilization [expr {abs($floorplan_share - 47.0) <= 1.0}] \
+    [format "%.1f%% at the floorplan, %.1f%% as placed, over an L of %.1f um2" \
+        $floorplan_share $placed_share $core_l]
+
+# ---------------------------------------------------------------------------
+# Keep-outs
+# ---------------------------------------------------------------------------
+
+set notch_left [expr {round($notch_x * $dbu)}]
+set notch_bottom [expr {round($notch_y * $dbu)}]
+set in_notch {}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $notch_left && [$box yMax] > $notch_bottom} {
+        lappend in_notch [$inst getName]
+    }
+}
+item notch_empty [expr {[llength $in_notch] == 0}] \
+    "[llength $in_notch] instances in the notch [lrange $in_notch 0 2]"
+
+set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
+set halo_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+            [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+    }
+}
+set in_halo {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach halo $macro_boxes {
+        lassign $halo x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            lappend in_halo [$inst getName]
+        }
+    }
+}
+item macro_halos [expr {[llength $in_halo] == 0}] \
+    "[llength $in_halo] cell centres inside a halo of [dict get $settings MACRO_ROWS_HALO_X] um [lrange $in_halo 0 2]"
+
+# ---------------------------------------------------------------------------
+# Banks
+# ---------------------------------------------------------------------------
+
+# North row: banks 0 to 3, pins west except the westmost. South row: banks
+# 4 to LANES, pins east except the eastmost.
+set banks [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x34"} {
+        regexp {\[([0-9]+)} [$inst getName] -> index
+        dict set banks $index $inst
+    }
+}
+set last [expr {[dict size $banks] - 1}]
+set wrong {}
+dict for {index inst} $banks {
+    set box [$inst getBBox]
+    set north [expr {[$box yMin] > $notch_bottom}]
+    if {$index <= 3} {
+        set expected [expr {$index < 3 ? "R0" : "MY"}]
+        set row_ok $north
+    } else {
+        set expected [expr {$index < $last ? "MY" : "R0"}]
+        set row_ok [expr {!$north}]
+    }
+    set orient [$inst getOrient]
+    if {$orient ne $expected || !$row_ok || [$inst getPlacementStatus] ne "FIRM"} {
+        lappend wrong "$index:$orient"
+    }
+}
+# The bank count follows LANES (LANES + 1 banks), so only the indices must
+# run from 0 without a gap.
+set contiguous [expr {[dict size $banks] >= 5 && [lindex [lsort -integer [dict keys $banks]] end] == $last}]
+item macro_orientation [expr {$contiguous && [llength $wrong] == 0}] \
+    "[dict size $banks] banks, upright and mirrored only as planned, fixed; wrong: $wrong"
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+set pin_faults {}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr signal_ports
+    set name [$bterm getName]
+    set pin [lindex [$bterm getBPins] 0]
+    if {$pin eq "" || [$pin getPlacementStatus] eq "NONE"} {
+        lappend pin_faults "$name:unplaced"
+        continue
+    }
+    set box [$pin getBBox]
+    set shape [lindex [$pin getBoxes] 0]
+    set layer [[$shape getTechLayer] getName]
+    set x1 [expr {double([$box xMin]) / $dbu}]
+    set y1 [expr {double([$box yMin]) / $dbu}]
+    set x2 [expr {double([$box xMax]) / $dbu}]
+    set y2 [expr {double([$box yMax]) / $dbu}]
+    if {[string match obs_* $name]} {
+        set ok [expr {(abs($x2 - $notch_x) < 0.01 && $y1 >= $notch_y) ||
+                      (abs($y2 - $notch_y) < 0.01 && $x1 >= $notch_x)}]
+    } elseif {[regexp {^(pose_|apb_|scan_|pclk$|presetn$|rst_n$)} $name]} {
+        set ok [expr {$x1 < 0.01}]
+    } elseif {[regexp {^(trk_|clk$)} $name]} {
+        set ok [expr {$y1 < 0.01 && $x2 < $notch_x && $layer in {M5 M7}}]
+    } else {
+        set ok 0
+    }
+    if {!$ok} {
+        lappend pin_faults [format "%s:%s(%.2f,%.2f)" $name $layer $x1 $y1]
+    }
+}
+item pin_sides [expr {[llength $pin_faults] == 0}] \
+    "$signal_ports signal ports, [llength $pin_faults] off their edge [lrange $pin_faults 0 3]"
+
+# ---------------------------------------------------------------------------
+# Layers
+# ---------------------------------------------------------------------------
+
+set top [dict get $settings MAX_ROUTING_LAYER]
+item signal_layers [expr {$top eq "M7"}] "MAX_ROUTING_LAYER $top"
+
+# Rails are followpins on M1 and M2, and the via stacks leave small fill
+# patches on the layers they cross. Every strap must be on M8 or M9.
+set strap_layers {}
+set bad_layers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach wire [$net getSWires] {
+        foreach shape [$wire getWires] {
+            if {[$shape isVia]} continue
+            set layer [[$shape getTechLayer] getName]
+            set type [$shape getWireShapeType]
+            set length [expr {max([$shape getDX], [$shape getDY])}]
+            if {$type eq "FOLLOWPIN" && $layer in {M1 M2}} continue
+            if {$type eq "DRCFILL" && $length < $dbu} continue
+            if {$layer in {M8 M9}} {
+                if {$layer ni $strap_layers} {
+                    lappend strap_layers $layer
+                }
+            } elseif {"$layer:$type" ni $bad_layers} {
+                lappend bad_layers $layer:$type
+            }
+        }
+    }
+}
+item power_layers [expr {[llength $strap_layers] > 0 && [llength $bad_layers] == 0}] \
+    "straps on [lsort $strap_layers], elsewhere: [lsort $bad_layers]"
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+# Returns the port at the root of a clock pin, through buffers and gates.
+proc clock_port {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$driver findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+}
+
+# Follows a chain from its scan_in port, through buffers, to the port it
+# reaches. Returns the port and the list of flops.
+proc trace_chain {block index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set flops {}
+    while {$net ne "NULL"} {
+        set next "NULL"
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return [list [$bterm getName] $flops]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
+                lappend flops $inst
+                set next [[$inst findITerm QN] getNet]
+                break
+            }
+            if {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm Y] getNet]
+            }
+        }
+        if {[llength $flops] > 100000} {
+            break
+        }
+        set net $next
+    }
+    return [list "" $flops]
+}
+
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        incr scan_flops
+    } elseif {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
+        lappend plain_flops "[$inst getName]:$master"
+    }
+}
+set stitched [expr {[[$block findBTerm {scan_in[0]}] getNet] ne "NULL"}]
+if {$scan_flops == 0 || !$stitched} {
+    puts "N/A   scan_chains            no stitched chains in this database"
+} else {
+    set complete 0
+    set total 0
+    set chain_faults {}
+    set lengths {}
+    for {set index 0} {$index < 8} {incr index} {
+        lassign [trace_chain $block $index] port flops
+        set expected [expr {$index < 7 ? "clk" : "pclk"}]
+        if {$port eq "scan_out\[$index\]"} {
+            incr complete
+        } else {
+            lappend chain_faults "$index:ends at '$port'"
+        }
+        foreach inst $flops {
+            set domain [clock_port [$inst findITerm CLK]]
+            if {$domain ne $expected} {
+                lappend chain_faults "$index:[$inst getName] on $domain"
+            }
+        }
+        set tail [lindex $flops end]
+        if {$tail ne "" && [regexp {/stage1[^/]*$} [$tail getName]]} {
+            lappend chain_faults "$index:ends on first stage [$tail getName]"
+        }
+        incr total [llength $flops]
+        lappend lengths [llength $flops]
+    }
+    item scan_chains [expr {$complete == 8 && $total == $scan_flops}] \
+        "$complete of 8 chains from scan_in to scan_out, lengths $lengths, $total of $scan_flops scan flops"
+    item scan_coverage [expr {[llength $plain_flops] == 0}] \
+        "[llength $plain_flops] flip-flops or latches without scan [lrange $plain_flops 0 2]"
+    item scan_domains [expr {[llength $chain_faults] == 0}] \
+        "chains 0 to 6 on clk and 7 on pclk; faults [llength $chain_faults] [lrange $chain_faults 0 2]"
+}
+
+if {$failures > 0} {
+    puts "check_floorplan: $failures FAIL"
+    exit 1
+}
+puts "check_floorplan: all PASS"
+exit 0
