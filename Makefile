@@ -1,0 +1,60 @@
+# ===========================================================================
+# Makefile : implementation flow of the track verifier
+# ===========================================================================
+
+FLOW_HOME     ?= /opt/orfs/flow
+WORK          := build/flow
+VARIANT       := base
+RESULTS       := $(WORK)/results/asap7/tvu/$(VARIANT)
+
+# Stock list plus DFFHQx4, which has no scan twin. Synthesis also leaves
+# SLVT to timing repair.
+DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=8
+
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+FLOOR_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/halos.tcl flow/pins.tcl flow/pdn.tcl
+PLACE_SCRIPTS := flow/scan.tcl
+
+.PHONY: synth floorplan place check-floorplan clean-flow
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+synth: $(RESULTS)/1_2_yosys.v
+
+$(RESULTS)/1_2_yosys.v: $(RTL) flow/config.mk flow/synth.tcl
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
+
+# ---------------------------------------------------------------------------
+# Floorplan: outline, banks, pins, taps, grid
+# ---------------------------------------------------------------------------
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v flow/tvu_func.sdc $(FLOOR_SCRIPTS)
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-1_synth do-floorplan
+
+# ---------------------------------------------------------------------------
+# Placement through global placement, with scan
+# ---------------------------------------------------------------------------
+
+place: $(RESULTS)/3_3_place_gp.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+check-floorplan:
+	FLOORPLAN_DB=$(RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(WORK)

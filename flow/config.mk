@@ -1,0 +1,88 @@
+# ===========================================================================
+# config.mk : flow settings of the track verifier
+# ===========================================================================
+
+export PLATFORM               = asap7
+export DESIGN_NAME            = tvu
+export DESIGN_NICKNAME        = tvu
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+export VERILOG_FILES         ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export SDC_FILE               = flow/tvu_func.sdc
+
+export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+export ADDITIONAL_LIBS        = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+# The first flavour gives flip-flops, ties, taps and clock buffers.
+export ASAP7_USE_VT           = LVT RVT SLVT
+
+# Slow corner for mapping and for every stage, fast corner for hold.
+export CORNER                 = WC
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+export SYNTH_SCRIPT           = flow/synth.tcl
+
+# Keep every unit as a module, so that cell names carry the unit.
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The kit's full-adder map (FAx1, HAxp5) is slow at this clock, so adders go
+# to ABC's speed script as plain logic.
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+
+# Logic budget of a cycle: 941 ps less uncertainty, derate, clock to output,
+# setup and skew.
+export ABC_CLOCK_PERIOD_IN_PS = 770
+
+# The reciprocal's seed table is a case ROM of about 10 kbit, mapped to logic.
+export SYNTH_MEMORY_MAX_BITS  = 16384
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL      = flow/floorplan.tcl
+export IO_CONSTRAINTS         = flow/pins.tcl
+export MACRO_PLACEMENT_TCL    = flow/macros.tcl
+export POST_MACRO_PLACE_TCL   = flow/halos.tcl
+export MACRO_PLACE_HALO       = 2.16 2.16
+export MACRO_ROWS_HALO_X      = 2.16
+export MACRO_ROWS_HALO_Y      = 2.16
+export PDN_TCL                = flow/pdn.tcl
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+
+# The lane and centre regions (PLACE_REGIONS=1) are off by default. The
+# global placer charges every region with all fixed area of the die, the
+# notch included (11,046 um2 against a 4,290 um2 region), so each region's
+# target density goes negative (GPL-0302) and its overflow stalls at 1.3
+# to 4.7.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(if $(filter 1,$(PLACE_REGIONS)),flow/regions.tcl,)
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Scan flops replace the plain ones before placement, and the chains are
+# stitched once the cells have places.
+export PRE_GLOBAL_PLACE_TCL   = flow/scan.tcl
+export POST_GLOBAL_PLACE_TCL  = flow/scan.tcl

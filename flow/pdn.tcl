@@ -1,0 +1,40 @@
+# ===========================================================================
+# pdn.tcl : power grid on M8 and M9 with via stacks to rails
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Supply nets
+# ---------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------------
+# Standard-cell grid
+# ---------------------------------------------------------------------------
+
+# Signals own M3 to M7, over the centre too, so the straps sit above them
+# and reach the rails through narrow via stacks. Horizontal M8 straps run
+# parallel to the rails, and pdngen then fails to repair the bands between
+# them (PDN-0179), so the grid carries M9 alone.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+
+# ---------------------------------------------------------------------------
+# Bank SRAMs
+# ---------------------------------------------------------------------------
+
+# The SRAM supply pins run across the macro on M4. M9 straps cross them and
+# drop stacks onto every pin.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells fakeram7_256x34 \
+    -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid bank -layers {M4 M9} -max_columns 2
