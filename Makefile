@@ -58,3 +58,31 @@ check-floorplan:
 
 clean-flow:
 	rm -rf $(WORK)
+
+# ---------------------------------------------------------------------------
+# Function checks and CI
+# ---------------------------------------------------------------------------
+
+SIGNOFF_OUT := build/signoff
+
+.PHONY: model cases-current unit function early ci
+
+model:
+	python3 model/test_model.py
+	python3 scripts/check_recip_table.py
+
+# the committed cases must be what the generator writes
+cases-current:
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases model/cases.txt
+
+unit:
+	bash scripts/unit.sh
+
+function:
+	signoff run signoff/tvu.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
+
+early: place
+	signoff run signoff/tvu.toml --early $(RESULTS)/3_3_place_gp.odb -j 8 --out $(SIGNOFF_OUT)/early
+
+ci: model cases-current unit function early check-floorplan
