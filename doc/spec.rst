@@ -45,6 +45,26 @@ Module                     Function
 ``tvu_clock_gate``         clock gate wrapper
 ========================== ==========================================================
 
+1.3 Lane count
+--------------
+
+The lane count sets the window length and most of the area. The plan allows
+6 to 9 lanes and takes the count whose placed cell count comes nearest
+50,000. The first synthesis of the full RTL gave the counts in the following
+table (Yosys in the project flow, ASAP7, before scan and repair).
+
+======= ========== ============ ===========================
+LANES   Cells      Flip-flops   Standard-cell area (um2)
+======= ========== ============ ===========================
+8       121,389    not kept     15,872
+6       97,993     16,526       12,917
+======= ========== ============ ===========================
+
+Every count from 6 to 9 is above 50,000, so ``LANES`` is 6 and the block
+holds seven banks. Each lane is about 8,800 cells against 3,550 planned, and
+the record FIFO about 8,600 against 1,800, which together explain most of the
+difference from the plan.
+
 1.2 Bank word
 -------------
 
@@ -515,3 +535,81 @@ connects its SRAM and pose store to the incoming ports when
 ``INDEX - 1`` when ``INDEX > m``. The clear port writes zero at its address in
 every bank at once, and takes precedence. The SRAM read data and the two pose
 read ports go to both neighbouring lanes.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The die is an L. Its bounding box is 1.6:1 landscape and its northeast
+corner is cut away, 40% of the width by 45% of the height, for the tracker's
+line buffers. The core is the L inset by 1.08 um, sized so that the
+synthesized standard cells and the SRAMs fill 47% of it. The figures of the
+first placed run are given in the following table.
+
+============================== ==================
+Quantity                       Value
+============================== ==================
+standard-cell area             12,917 um2
+SRAM area (7 x 375 um2)        2,625 um2
+core L area                    33,082 um2
+bounding box                   257.472 x 160.920 um
+notch                          102.978 x 72.360 um
+inner corner of the notch      (154.494, 88.560) um
+============================== ==================
+
+The outline is computed by the floorplan script from the synthesized netlist,
+and is fixed when the RTL is frozen.
+
+8.2 Banks, lanes and pins
+-------------------------
+
+The banks stand upright as two rows of teeth on the outer edges: banks 0 to 3
+along the north edge of the north arm, and banks 4 to 6 along the south edge.
+They are only mirrored, so that the pins of each bank face one of its lanes,
+and each has a halo of 2.16 um. Each lane lies between its two banks and
+extends toward the centre, which sits southwest of the inner corner.
+
+Observations enter on the two inner edges of the notch near the inner corner.
+Poses, APB, ``pclk``, ``presetn``, ``rst_n`` and scan enter on the west edge,
+on M4 between the two bank rows. Tracks and ``clk`` use the south edge below
+the centre on M5.
+
+8.3 Power and routing
+---------------------
+
+Signals use M1 to M7. The power grid uses M9 straps (1.6 um wide, 12 um
+pitch) with via stacks to the M2 rails and the SRAMs' M4 supply pins. M8
+straps are not yet in the grid (section 10). The static drop limit is 3% on
+each rail, with 1.5 mW for each SRAM.
+
+9. Clocks and timing budget
+===========================
+
+The clocks and modes are given in the following table.
+
+====== ========== =================== ======================================
+Mode   ``clk``    ``pclk``            Case analysis
+====== ========== =================== ======================================
+func   941 ps     10 ns, asynchronous ``scan_en = 0``
+shift  10 ns      10 ns               ``scan_en = 1``
+====== ========== =================== ======================================
+
+Uncertainty is 28 ps for setup and 8 ps for hold, with 5% derates on cells
+and nets, early and late. A cycle at SS leaves about 770 ps for logic and
+wire after uncertainty, derate, clock to output, setup and skew. Port budgets
+count from the mean clock arrival at the registers: 330 ps for ``obs_``,
+470 ps for ``pose_``, 425 ps for ``trk_``, 5 ns for ``apb_`` on ``pclk``, and
+half the period for every other port.
+
+The reset pins and the configuration and status crossings are bounded by
+``set_max_delay`` with no hold check, each with its reason in the
+constraints. Scan chains never mix the two clock domains.
+
+10. Status
+==========
+
+The design is not signed off. The items still open are listed in the README,
+with the run that measured each figure.
+
