@@ -10,7 +10,8 @@ module tvu_recip (
   output [11:0] result_exponent
 );
 
-  integer index;
+  integer digit;
+  integer part;
 
   // ---------------------------------------------------------------------------
   // Seed table
@@ -292,11 +293,11 @@ module tvu_recip (
   reg  [2:0]  booth_digit;
 
   always @* begin
-    for (index = 0; index < 13; index = index + 1) begin
-      booth_digit         = booth_bits[2 * index +: 3];
-      booth_invert[index] = ~booth_digit[2];
-      booth_one[index]    = booth_digit[1] ^ booth_digit[0];
-      booth_two[index]    = (booth_digit == 3'b011) | (booth_digit == 3'b100);
+    for (digit = 0; digit < 13; digit = digit + 1) begin
+      booth_digit         = booth_bits[2 * digit +: 3];
+      booth_invert[digit] = ~booth_digit[2];
+      booth_one[digit]    = booth_digit[1] ^ booth_digit[0];
+      booth_two[digit]    = (booth_digit == 3'b011) | (booth_digit == 3'b100);
     end
   end
 
@@ -331,15 +332,15 @@ module tvu_recip (
   always @* begin
     row[13] = 51'h5555560000000;
     row[14] = {seed_value[12:0], 38'd0};
-    for (index = 0; index < 13; index = index + 1) begin
-      if (seed_one[index])
+    for (part = 0; part < 13; part = part + 1) begin
+      if (seed_one[part])
         multiple = {1'b0, seed_square};
-      else if (seed_two[index])
+      else if (seed_two[part])
         multiple = {seed_square, 1'b0};
       else
         multiple = 29'd0;
-      row[index] = {21'd0, ~seed_invert[index], seed_invert[index] ? ~multiple : multiple} << (2 * index);
-      row[13][2 * index] = seed_invert[index];
+      row[part] = {21'd0, ~seed_invert[part], seed_invert[part] ? ~multiple : multiple} << (2 * part);
+      row[13][2 * part] = seed_invert[part];
     end
   end
 

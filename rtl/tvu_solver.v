@@ -18,7 +18,9 @@ module tvu_solver (
   output reg        pt_ok
 );
 
-  integer index;
+  integer position;
+  integer digit;
+  integer part;
 
   // ===========================================================================
   // Sum conversion
@@ -126,9 +128,9 @@ module tvu_solver (
 
   always @* begin
     lead_byte = 3'd0;
-    for (index = 0; index < 8; index = index + 1)
-      if (count_low[index] & ~|(count_low[7:0] >> (index + 1)))
-        lead_byte = 3'd7 - index[2:0];
+    for (position = 0; position < 8; position = position + 1)
+      if (count_low[position] & ~|(count_low[7:0] >> (position + 1)))
+        lead_byte = 3'd7 - position[2:0];
   end
 
   wire [5:0] lead_plain = lead_any ? {1'b0, lead_upper} : (|count_low[7:0]) ? {3'b100, lead_byte} : 6'd40;
@@ -759,11 +761,11 @@ module tvu_solver (
   reg  [2:0]  booth_digit;
 
   always @* begin
-    for (index = 0; index < 13; index = index + 1) begin
-      booth_digit           = multiply_bits[2 * index +: 3];
-      booth_negative[index] = booth_digit[2];
-      booth_one[index]      = booth_digit[1] ^ booth_digit[0];
-      booth_two[index]      = (booth_digit == 3'b011) | (booth_digit == 3'b100);
+    for (digit = 0; digit < 13; digit = digit + 1) begin
+      booth_digit           = multiply_bits[2 * digit +: 3];
+      booth_negative[digit] = booth_digit[2];
+      booth_one[digit]      = booth_digit[1] ^ booth_digit[0];
+      booth_two[digit]      = (booth_digit == 3'b011) | (booth_digit == 3'b100);
     end
   end
 
@@ -794,15 +796,15 @@ module tvu_solver (
 
   always @* begin
     booth_row[13] = 48'h555556000000;
-    for (index = 0; index < 13; index = index + 1) begin
-      if (operand_one[index])
+    for (part = 0; part < 13; part = part + 1) begin
+      if (operand_one[part])
         booth_multiple = {1'b0, operand_mantissa};
-      else if (operand_two[index])
+      else if (operand_two[part])
         booth_multiple = {operand_mantissa, 1'b0};
       else
         booth_multiple = 25'd0;
-      booth_row[index] = {22'd0, ~operand_negative[index], operand_negative[index] ? ~booth_multiple : booth_multiple} << (2 * index);
-      booth_row[13][2 * index] = operand_negative[index];
+      booth_row[part] = {22'd0, ~operand_negative[part], operand_negative[part] ? ~booth_multiple : booth_multiple} << (2 * part);
+      booth_row[13][2 * part] = operand_negative[part];
     end
   end
 
