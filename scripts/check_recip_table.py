@@ -11,7 +11,8 @@ import tvu_model
 
 path = sys.argv[1] if len(sys.argv) > 1 else 'rtl/tvu_recip.v'
 text = open(path).read()
-entries = re.findall(r"8'd(\d+): seed = \{14'd(\d+), 28'd(\d+)\};", text)
+entries = [(index, seed, square) for seed, square, index in
+           re.findall(r"\{14'd(\d+), 28'd(\d+)\},?  // (\d+)", text)]
 
 # every index once, seed and exact square
 failed = 0
