@@ -46,8 +46,10 @@ report_tns -max
 report_wns -max
 report_worst_slack -max
 report_worst_slack -min
-report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+report_checks -path_delay max -corner slow -path_group clk -group_path_count 5 -endpoint_path_count 1 \
     -fields {fanout cap slew} -digits 1 > $out/worst_setup.txt
+report_checks -path_delay max -corner slow -path_group clk -group_path_count 40 -endpoint_path_count 1 \
+    -format end > $out/worst_endpoints.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 \
     -digits 1 > $out/worst_hold.txt
 

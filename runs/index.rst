@@ -1,0 +1,22 @@
+.. ===========================================================================
+.. index.rst : table of runs
+.. ===========================================================================
+
+###########################################
+Chumphon-TVU runs
+###########################################
+
+Each run that decided something is listed in the following table, with its
+record. Slack is setup at SS and hold at FF, in ps. Area is the synthesized
+standard-cell area without the SRAMs.
+
+===== ======================== ============ ======== ====== ======= ========== ===== ============ ===================================
+Run   Stage reached            Commit       WNS      TNS    Hold    Overflow   DRC   Area (um2)   Record
+===== ======================== ============ ======== ====== ======= ========== ===== ============ ===================================
+001   synthesis, LANES = 8     working tree n/a      n/a    n/a     n/a        n/a   15,872       ``001_first_synthesis.rst``
+002   global placement         working tree +57.9    0      +10.75  not routed n/a   12,917       ``002_placed_trial.rst``
+003   global placement (CI)    6e2c297      +57.9    0      +10.75  not routed n/a   12,917       ``003_placed_commit.rst``
+===== ======================== ============ ======== ====== ======= ========== ===== ============ ===================================
+
+The slack of runs 002 and 003 is measured after ``repair_design`` in the
+report session, with ideal clocks and placement parasitics.

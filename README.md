@@ -1,0 +1,124 @@
+<!-- =========================================================================
+     README.md : what the block is, how it is built and where it stands
+     ========================================================================= -->
+
+# Chumphon-TVU track verifier
+
+Chumphon-TVU is the multi-frame track verifier of a visual-inertial odometry
+chip: one hard macro on ASAP7 at 1.0625 GHz (941 ps). It keeps a window of six
+frames of feature observations in seven 256x34 SRAM banks, triangulates each
+track over the window with an LDLT solve, rejects outlier observations by a
+depth-scaled residual gate, splits tracks at interior outlier runs and sends
+verified track segments out on a 128-bit valid/ready link. Configuration and
+status use APB on a separate 100 MHz clock. The outline is an L with the
+northeast corner cut away for the tracker's line buffers.
+
+![Placed trial netlist](doc/images/placed.png)
+
+The picture shows the trial netlist after global placement (run 003): the
+seven banks stand as teeth on the north and south edges, and the notch at the
+northeast is empty.
+
+**The block is not signed off.** The design has been taken to a placed trial
+netlist. Clock tree, routing, GDS and the whole sign-off run are the next
+work, listed below.
+
+## Targets and results
+
+The figures below come from commit 6e2c297 unless a row says otherwise, and
+each names the run that produced it. Runs are recorded in `runs/`.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Track interval, sustained workload | at most 80 cycles | 72 cycles | bench `test=workload`, sign-off function run (run 003) |
+| Window of 256 tracks | at most 21,250 cycles | 18,662 cycles | bench `test=workload` (run 003) |
+| Bench runs on the RTL | all pass | 12 of 12 pass | sign-off function run (run 003) |
+| Line and branch coverage | at least 90% | passed (3 of 3 items) | sign-off function run (run 003) |
+| Mutants caught | 26 of 30, 14 of 20 control | passed (2 of 2 items), 4 survivors listed below | sign-off function run (run 003) |
+| Synthesized cells (limit 1.5 x 100,000) | at most 150,000 | 97,993 | synthesis, run 002 |
+| Placed cells (planned about 50,000) | about 50,000 | 93,888 | placement, run 003 |
+| Setup slack at SS, placed, after repair_design | about -47 ps or better | +57.9 ps | `scripts/report_placed.tcl`, run 003 |
+| Hold slack at FF, placed, ideal clocks | not negative | +10.8 ps | `scripts/report_placed.tcl`, run 003 |
+| SLVT share of cells | at most 28% | 0% (no repair yet) | `scripts/report_placed.tcl`, run 003 |
+| Utilization over the L | 47% at the floorplan | 45.9% at the floorplan, 49.6% placed | `make check-floorplan`, run 003 |
+| Bounding box | 1.6:1 | 257.472 x 160.920 um, 1.6000:1 | `make check-floorplan`, run 003 |
+| Notch | 40% x 45% | 102.978 x 72.360 um, 40.0% x 45.0% | `make check-floorplan`, run 003 |
+| Early sign-off (constraints, taps) | pass | SIGNOFF PARTIAL, 4 of 4 checks pass | `make early`, run 003 |
+| Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | none yet |
+
+## Status
+
+Closed:
+- The specification (`doc/spec.rst`), the interface specification
+  (`doc/interface.rst`) and the review record (`doc/design_review.rst`).
+- The bit-exact reference model (`model/`) and its generated cases
+  (`tests/cases/`).
+- The full RTL at `LANES = 6`, with unit benches for every unit and a
+  self-checking top-level testbench of twelve runs, all passing.
+- Constraints for both modes, the flow through global placement with the
+  project's own floorplan, bank, pin, grid and scan scripts, and the checks
+  that CI runs.
+
+Open:
+- Clock tree, routing, fill, GDS, LEF, Liberty views and the whole sign-off
+  run, with the per-lane table of gather and broadcast paths.
+- The cell count is about twice the plan. The lanes (about 8,800 cells each
+  against 3,550 planned) and the record FIFO (8,600 against 1,800) account
+  for most of it.
+- The power grid has M9 straps and no M8 straps yet (PDN-0179 on horizontal
+  M8 straps).
+- The soft placement regions of the lanes and the centre are off, because the
+  placer counts the notch against every region.
+- Surviving mutants: a lane's word-valid term at grid points without a track,
+  two pieces of solver bookkeeping that only act when a window starts with
+  solves in flight (which the schedule never allows), and the load enable of
+  the status holding register in the handshake, whose effect is only a
+  different lag of the status read.
+- A single strong outlier that arrives in a new frame can pull the pass-one
+  point so far that the whole track fails the gate, and the track then gives
+  no record until that observation leaves the window. This follows from the
+  specified rules (pass one solves with every unflagged observation) and is
+  not yet addressed.
+- Own scripts still to write: the scan shift simulation through every chain,
+  the four-state reset simulation, the fixed-latency check in the netlist and
+  the LEF check of the free notch.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It runs the model's
+self-checks, checks that the committed cases are what the generator writes,
+runs the unit benches, runs `signoff run signoff/tvu.toml --only
+lock,design,bench,coverage,mutants`, takes the flow through global placement,
+runs `signoff run --early` on the placed database and runs the floorplan
+check. It takes about 25 minutes on 15 cores.
+
+| Target | What it does |
+|---|---|
+| `make synth` | synthesis (ORFS, Yosys) |
+| `make floorplan` | L-shaped outline, banks, pins, taps, power grid |
+| `make place` | scan flops, global placement, chains stitched by placement |
+| `make check-floorplan` | outline, utilization, notch, halos, orientation, pin sides, layers, chains |
+| `make unit` | unit benches of the solver, lane, tree, interface units and handshake |
+| `make model` | model self-checks and the reciprocal table check |
+| `make function` | sign-off function checks |
+| `make early` | sign-off early checks on the placed database |
+
+Tools the project needs: `signoff` (the sign-off command of this machine, the
+only judge of sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys
+(`read_slang`), Verilator, Icarus Verilog, KLayout and Python 3. The ASAP7
+platform of ORFS provides the cells and the `fakeram7_256x34` views. The
+build folder `build/` is not part of the repository.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface specification, review record, pictures |
+| `rtl/` | Verilog, one module per file |
+| `tb/` | top-level testbench |
+| `model/` | reference model, case generator, model self-checks |
+| `tests/` | generated cases (`tests/cases/`) and unit benches (`tests/unit/`) |
+| `flow/` | ORFS settings, constraints and hook scripts |
+| `scripts/` | own checks and reports |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `runs/` | run table and run records |
