@@ -4,7 +4,7 @@
 
 FLOW_HOME     ?= /opt/orfs/flow
 WORK          := build/flow
-VARIANT       := base
+VARIANT       ?= base
 RESULTS       := $(WORK)/results/asap7/tvu/$(VARIANT)
 
 # Stock list plus DFFHQx4, which has no scan twin. Synthesis also leaves
@@ -19,8 +19,17 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 
 FLOOR_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/halos.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan.tcl
+CTS_SCRIPTS   := flow/layout.mk flow/cts.tcl flow/post_cts.tcl
+FINAL_SCRIPTS := flow/final.tcl
 
-.PHONY: synth floorplan place check-floorplan clean-flow
+# Stages after global placement read their own settings on top of the
+# shared ones. They start from the placed database as it stands, since the
+# stages before it follow the RTL's time stamps.
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/layout.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: synth floorplan place resize cts grt route final gds check-floorplan clean-flow
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -48,6 +57,53 @@ place: $(RESULTS)/3_3_place_gp.odb
 
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# ---------------------------------------------------------------------------
+# Resizing and legalization
+# ---------------------------------------------------------------------------
+
+resize: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: flow/layout.mk
+	test -f $(RESULTS)/3_3_place_gp.odb
+	$(LAYOUT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ---------------------------------------------------------------------------
+# Clock tree and timing repair at both corners
+# ---------------------------------------------------------------------------
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
+	$(LAYOUT) do-cts
+
+# ---------------------------------------------------------------------------
+# Global and detailed routing, filler
+# ---------------------------------------------------------------------------
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	$(LAYOUT) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ---------------------------------------------------------------------------
+# Metal fill, final database and GDS
+# ---------------------------------------------------------------------------
+
+final: $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+	$(LAYOUT) do-finish
+
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(LAYOUT) do-gds
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -85,4 +141,17 @@ function:
 early: place
 	signoff run signoff/tvu.toml --early $(RESULTS)/3_3_place_gp.odb -j 8 --out $(SIGNOFF_OUT)/early
 
-ci: model cases-current unit function early check-floorplan
+ci: model cases-current unit reset-sim function early check-floorplan scan-sim
+
+# ---------------------------------------------------------------------------
+# Reset and scan simulations
+# ---------------------------------------------------------------------------
+
+.PHONY: reset-sim scan-sim
+
+reset-sim:
+	bash scripts/reset_sim.sh
+
+# Runs on the placed database as it stands, so run place first.
+scan-sim:
+	bash scripts/scan_sim.sh $(RESULTS)/3_3_place_gp.odb
