@@ -44,7 +44,7 @@ table.
 7  serious  Pairing by arrival order pairs every later     Frame tags on frame ends and pose beats, and   Bench run ``test=tags``.
             frame with the wrong pose after a lost pose.   pairing by tag with the older item dropped.
 8  serious  A registered ready stays high in the cycle in  Ready and valid outputs are gated low in each  Bench assertion in every run; four-state reset
-            which the synchronized reset acts, and a beat  cycle of the synchronized reset. A beat after  simulation. Not yet run: the four-state script.
+            which the synchronized reset acts, and a beat  cycle of the synchronized reset. A beat after  simulation (``make reset-sim``).
             after a frame end could overwrite the frame.   a frame end waits in the skid buffer.
 9  serious  Upright banks in the north arm leave a 16 um   Banks as two rows of teeth on the outer        Placement density map and picture; CI
             strip for three lanes and blockages cover the  edges, lanes between their banks, halos and    floorplan check.
