@@ -45,7 +45,7 @@ each names the run that produced it. Runs are recorded in `runs/`.
 | Notch | 40% x 45% | 102.978 x 72.360 um, 40.0% x 45.0% | `make check-floorplan`, run 003 |
 | Early sign-off (constraints, taps) | pass | SIGNOFF PARTIAL, 4 of 4 checks pass | `make early`, run 003 |
 | Control outputs known after reset (four-state) | none unknown | 8 passed, 0 failed | `make reset-sim` on the working tree after commit 4e726f8 |
-| Scan chains shift | every chain | 8 of 8 chains, lengths 2,333, 6 x 2,332, 161 | `make scan-sim` on the run 003 placement |
+| Scan chains shift | every chain | 8 of 8 chains, lengths 2,333, 6 x 2,332, 161 | `make scan-sim` on the run 002 placement |
 | Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | none yet |
 
 ## Status
