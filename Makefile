@@ -141,7 +141,7 @@ function:
 early: place
 	signoff run signoff/tvu.toml --early $(RESULTS)/3_3_place_gp.odb -j 8 --out $(SIGNOFF_OUT)/early
 
-ci: model cases-current unit reset-sim function early check-floorplan scan-sim
+ci: model cases-current unit reset-sim function early check-floorplan check-latency scan-sim
 
 # ---------------------------------------------------------------------------
 # Reset and scan simulations
@@ -155,3 +155,15 @@ reset-sim:
 # Runs on the placed database as it stands, so run place first.
 scan-sim:
 	bash scripts/scan_sim.sh $(RESULTS)/3_3_place_gp.odb
+
+# ---------------------------------------------------------------------------
+# Fixed latencies and the per-lane table
+# ---------------------------------------------------------------------------
+
+.PHONY: check-latency lane-table
+
+check-latency:
+	NETLIST_DB=$(RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -exit scripts/check_latency.tcl
+
+lane-table:
+	ROUTED_DB=$(RESULTS)/6_final.odb TABLE=build/lane_table.txt openroad -no_init -no_splash -exit scripts/lane_table.tcl

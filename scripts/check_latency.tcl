@@ -1,0 +1,71 @@
+# ===========================================================================
+# check_latency.tcl : fixed gather and broadcast latencies in the netlist
+# ===========================================================================
+
+# The gather must reach the solver's input registers within 4 cycles of the
+# lane term register, and the broadcast must reach every lane's point
+# register within 2 cycles of the solver output register. Each cycle is one
+# register-to-register timing path, so the check asks the timer for every
+# hop and fails where one is missing.
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set lanes 6
+
+foreach vt {L R SL} {
+    foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}VT_SS_nldm_*.lib*] {
+        read_liberty $lib
+    }
+}
+read_liberty $lib_dir/fakeram7_256x34.lib
+read_db $::env(NETLIST_DB)
+set ::env(SIGNOFF_MODE) func
+read_sdc flow/tvu_func.sdc
+
+set passed 0
+set failed 0
+
+proc hop {name from to} {
+    global passed failed
+    set from_cells [get_cells -quiet $from]
+    set to_cells [get_cells -quiet $to]
+    if {[llength $from_cells] == 0 || [llength $to_cells] == 0} {
+        puts "FAIL $name: no cells for $from or $to"
+        incr failed
+        return
+    }
+    set ends [find_timing_paths -from $from_cells -to $to_cells -path_delay max]
+    if {[llength $ends] == 0} {
+        puts "FAIL $name: no path from $from to $to"
+        incr failed
+        return
+    }
+    puts "PASS $name: [llength $from_cells] to [llength $to_cells] registers"
+    incr passed
+}
+
+# ---------------------------------------------------------------------------
+# Gather: term register, tree input, carry-save, sum, solver input
+# ---------------------------------------------------------------------------
+
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    hop "gather $lane cycle 1" "lanes?${lane}?.unit/accumulator*" "tree/term_q*"
+}
+hop "gather cycle 2" "tree/term_q*" "tree/save_a*"
+hop "gather cycle 3" "tree/save_a*" "tree/sum_a*"
+hop "gather cycle 4" "tree/sum_a*" "solver/*"
+
+# ---------------------------------------------------------------------------
+# Broadcast: solver output, arm register, lane point register
+# ---------------------------------------------------------------------------
+
+hop "broadcast cycle 1, arm 0" "solver/pt_x*" "arm0_pt_x*"
+hop "broadcast cycle 1, arm 1" "solver/pt_x*" "arm1_pt_x*"
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set arm [expr {$lane < 4 ? 0 : 1}]
+    hop "broadcast $lane cycle 2" "arm${arm}_pt_x*" "lanes?${lane}?.unit/point_x*"
+}
+
+puts "$passed passed, $failed failed"
+if {$failed > 0} {
+    exit 1
+}
