@@ -45,6 +45,7 @@ each names the run that produced it. Runs are recorded in `runs/`.
 | Notch | 40% x 45% | 102.978 x 72.360 um, 40.0% x 45.0% | `make check-floorplan`, run 003 |
 | Early sign-off (constraints, taps) | pass | SIGNOFF PARTIAL, 4 of 4 checks pass | `make early`, run 003 |
 | Control outputs known after reset (four-state) | none unknown | 8 passed, 0 failed | `make reset-sim` on the working tree after commit 4e726f8 |
+| Fixed latencies in the netlist | gather 4 cycles, broadcast 2 | every hop present, 17 passed, 0 failed | `make check-latency` on the run 002 placement |
 | Scan chains shift | every chain | 8 of 8 chains, lengths 2,333, 6 x 2,332, 161 | `make scan-sim` on the run 002 placement |
 | Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | none yet |
 
@@ -81,8 +82,8 @@ Open:
   no record until that observation leaves the window. This follows from the
   specified rules (pass one solves with every unflagged observation) and is
   not yet addressed.
-- Own checks still to write: the fixed-latency check in the netlist and the
-  LEF check of the free notch. The per-lane table script
+- Own check still to write: the LEF check of the free notch (no LEF is built
+  yet). The per-lane table script
   (`scripts/lane_table.tcl`) exists but has no routed database to read yet.
 
 ## Building and testing
@@ -92,8 +93,8 @@ self-checks, checks that the committed cases are what the generator writes,
 runs the unit benches, runs `signoff run signoff/tvu.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through global placement,
 runs `signoff run --early` on the placed database, runs the floorplan check,
-the four-state reset simulation and the scan shift simulation through every
-chain. It took about 24 minutes on 15 cores without the two simulations,
+the fixed-latency check, the four-state reset simulation and the scan shift
+simulation through every chain. It took about 24 minutes on 15 cores without the two simulations,
 which add about 5 minutes.
 
 | Target | What it does |
@@ -106,6 +107,7 @@ which add about 5 minutes.
 | `make model` | model self-checks and the reciprocal table check |
 | `make function` | sign-off function checks |
 | `make early` | sign-off early checks on the placed database |
+| `make check-latency` | register hops of the gather and broadcast paths in the netlist |
 | `make reset-sim` | four-state reset simulation (Icarus), no unknown control output |
 | `make scan-sim` | shift through every scan chain of the placed netlist (Verilator) |
 
