@@ -349,13 +349,15 @@ def case_small():
 
 def case_reuse():
     rng = random.Random(401)
-    frames = 10
+    frames = 12
     poses = [trajectory_pose(t) for t in range(frames)]
     tracks = {}
+    # A gap of LANES frames is the shortest reuse that the interface allows.
+    gaps = (0, 1, 2, 3, model.LANES)
     for index in range(64):
         track = index * 4
-        gap = index % 4
-        before = 2 + (index // 4) % 4
+        gap = gaps[index % len(gaps)]
+        before = 2 + (index // len(gaps)) % 3
         old = scene_observations(rng, poses, 'i' * frames)
         new = scene_observations(rng, poses, 'i' * frames)
         observations = []
@@ -367,7 +369,7 @@ def case_reuse():
             else:
                 observations.append(new[frame])
         tracks[track] = observations
-    case = Case('reuse', note='track IDs reused for a new feature after a gap of 0 to 3 frames')
+    case = Case('reuse', note='track IDs reused for a new feature after a gap of 0 to 3 frames and of LANES frames')
     fill_case(case, poses, tracks)
     return case
 
