@@ -68,8 +68,8 @@ The cases of the second reading are given in the following table.
 14 serious  A track with fewer than three usable           Stored flags only leave observations out of    Model case ``limits``; bench run ``test=limits``.
             observations is flagged as outlier in every    pass one. Flags are written only for a track
             window and never recovers.                     that keeps a segment, else left unchanged.
-15 moderate A track ID reused by the tracker within the    The interface specification restricts reuse    Model case ``reuse`` shows the behaviour of a
-            window is solved with the old feature.         to IDs unseen for ``LANES`` windows.           reuse inside the window.
+15 moderate A track ID reused by the tracker within the    The interface specification restricts reuse    Bench run ``test=random`` on case ``reuse``:
+            window is solved with the old feature.         to IDs unseen for ``LANES`` windows.           gaps of 0 to 3 frames and of exactly ``LANES``.
 16 serious  With an eight-entry FIFO a sink at 60 cycles   16-entry FIFO, the new track counted in the    Bench run ``test=backpressure`` with a sink that
             per record blocks starts and breaks 20 us.     admission, starts only on the 72-cycle grid.   takes a record every 60 cycles.
 == ======== ============================================== ============================================== =================================================
