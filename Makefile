@@ -166,4 +166,6 @@ check-latency:
 	NETLIST_DB=$(RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -exit scripts/check_latency.tcl
 
 lane-table:
-	ROUTED_DB=$(RESULTS)/6_final.odb TABLE=build/lane_table.txt openroad -no_init -no_splash -exit scripts/lane_table.tcl
+	openroad -python -no_splash scripts/lane_lengths.py $(RESULTS)/6_final.odb build/lane_lengths.txt
+	ROUTED_DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef LENGTHS=build/lane_lengths.txt \
+		TABLE=build/lane_table.txt openroad -no_init -no_splash -exit scripts/lane_table.tcl

@@ -38,39 +38,15 @@ set dbu [$block getDbUnitsPerMicron]
 # Helpers
 # ---------------------------------------------------------------------------
 
-# Routed length of the nets from a sink pin back to its source register,
-# through buffers and inverters.
-proc path_length {iterm} {
-    global dbu
-    set length 0.0
-    while {1} {
-        set net [$iterm getNet]
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            return -1
-        }
-        set length [expr {$length + double([$wire getLength]) / $dbu}]
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq ""} {
-            return $length
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|INV|HB)} $master]} {
-            return $length
-        }
-        foreach input [$inst getITerms] {
-            if {[$input isInputSignal]} {
-                set iterm $input
-            }
-        }
-    }
+# Routed lengths per lane, written by scripts/lane_lengths.py, because the
+# Tcl binding of the database returns no number for a wire's length.
+set lengths {}
+set handle [open $::env(LENGTHS)]
+foreach line [split [string trim [read $handle]] "\n"] {
+    lassign $line lane gather_bits gather_um broadcast_bits broadcast_um
+    dict set lengths $lane [list $gather_um $broadcast_um]
 }
+close $handle
 
 proc worst_slack {pins} {
     set worst 1e9
@@ -101,7 +77,6 @@ proc sink_pins {pattern} {
 # Table
 # ---------------------------------------------------------------------------
 
-# A length of -1 means that a net on the path has no routed wire.
 set out [open $::env(TABLE) w]
 puts $out "lane  gather_bits  gather_max_um  gather_slack_ps  broadcast_bits  broadcast_max_um  broadcast_slack_ps"
 for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -118,14 +93,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     }
     lassign [sink_pins "^lanes\\\\\\\[$lane\\\\\\\]\\.unit/point_\[xyz\]\\\\\\\["] broadcast_iterms broadcast_pins
 
-    set gather_max -1.0
-    foreach iterm $gather_iterms {
-        set gather_max [expr {max($gather_max, [path_length $iterm])}]
-    }
-    set broadcast_max -1.0
-    foreach iterm $broadcast_iterms {
-        set broadcast_max [expr {max($broadcast_max, [path_length $iterm])}]
-    }
+    lassign [dict get $lengths $lane] gather_max broadcast_max
     puts $out [format "%4d  %11d  %13.1f  %15.1f  %14d  %16.1f  %18.1f" $lane \
         [llength $gather_iterms] $gather_max [worst_slack $gather_pins] \
         [llength $broadcast_iterms] $broadcast_max [worst_slack $broadcast_pins]]

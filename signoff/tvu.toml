@@ -6,9 +6,9 @@ include = "signoff/tvu.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/tvu/full/1_2_yosys.v"
-odb   = "build/flow/results/asap7/tvu/full/6_final.odb"
-gds   = "build/flow/results/asap7/tvu/full/6_final.gds"
+synth = "build/flow/results/asap7/tvu/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/tvu/base/6_final.odb"
+gds   = "build/flow/results/asap7/tvu/base/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 
