@@ -16,7 +16,9 @@ Run   Stage reached            Commit       WNS      TNS    Hold    Overflow   D
 001   synthesis, LANES = 8     working tree n/a      n/a    n/a     n/a        n/a   15,872       ``001_first_synthesis.rst``
 002   global placement         working tree +57.9    0      +10.75  not routed n/a   12,917       ``002_placed_trial.rst``
 003   global placement (CI)    6e2c297      +57.9    0      +10.75  not routed n/a   12,917       ``003_placed_commit.rst``
+004   GDS, partial sign-off    working tree -1.54    -1.54  passed  0          0     12,917       ``004_first_route.rst``
 ===== ======================== ============ ======== ====== ======= ========== ===== ============ ===================================
 
+Run 004 figures are sign-off's (setup, hold) and the router's (violations).
 The slack of runs 002 and 003 is measured after ``repair_design`` in the
 report session, with ideal clocks and placement parasitics.

@@ -3,8 +3,9 @@
 # ===========================================================================
 
 # Run as: openroad -python scripts/lane_lengths.py ROUTED_DB OUTPUT
-# The length of a path is the routed length of every net from the sink pin
-# back to its source register, through buffers and inverters.
+# A gather length is the routed length of the nets from a lane's term
+# register output to the registers it feeds, through repeaters. A broadcast
+# length runs from the lane's point register back to its source register.
 import re
 import sys
 
@@ -37,21 +38,40 @@ def path_length(iterm):
         iterm = inputs[0]
 
 
-# sink registers of each lane
+def fanout_length(iterm):
+    # Routed length of the net driven by iterm and of every net behind the
+    # buffers and inverters that it feeds.
+    length = 0.0
+    pending = [iterm.getNet()]
+    while pending:
+        net = pending.pop()
+        if net is None or net.getWire() is None:
+            return -1.0
+        length += net.getWire().getLength() / units
+        for sink in net.getITerms():
+            inst = sink.getInst()
+            if sink.isInputSignal() and re.match(r'(BUF|INV|HB)', inst.getMaster().getName()):
+                pending += [pin.getNet() for pin in inst.getITerms() if pin.isOutputSignal()]
+    return length
+
+
+# Gather: from the lane's term register outputs. Broadcast: into the lane's
+# point registers.
 gather = {lane: [] for lane in range(LANES)}
 broadcast = {lane: [] for lane in range(LANES)}
 for inst in block.getInsts():
     name = inst.getName().replace('\\', '')
-    match = re.match(r'tree/term_q\[(\d+)\]', name)
+    match = re.match(r'lanes\[(\d+)\]\.unit/accumulator\[', name)
     if match:
-        gather[int(match.group(1)) // 37].append(inst.findITerm('D'))
+        outputs = [pin for pin in inst.getITerms() if pin.isOutputSignal()]
+        gather[int(match.group(1))].append(outputs[0])
     match = re.match(r'lanes\[(\d+)\]\.unit/point_[xyz]\[', name)
     if match:
         broadcast[int(match.group(1))].append(inst.findITerm('D'))
 
 with open(sys.argv[2], 'w') as handle:
     for lane in range(LANES):
-        gather_lengths = [path_length(iterm) for iterm in gather[lane]]
+        gather_lengths = [fanout_length(iterm) for iterm in gather[lane]]
         broadcast_lengths = [path_length(iterm) for iterm in broadcast[lane]]
         handle.write('%d %d %.1f %d %.1f\n' % (lane, len(gather_lengths), max(gather_lengths + [-1.0]),
                                               len(broadcast_lengths), max(broadcast_lengths + [-1.0])))

@@ -13,20 +13,22 @@ verified track segments out on a 128-bit valid/ready link. Configuration and
 status use APB on a separate 100 MHz clock. The outline is an L with the
 northeast corner cut away for the tracker's line buffers.
 
-![Placed trial netlist](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows the trial netlist after global placement (run 003): the
-seven banks stand as teeth on the north and south edges, and the notch at the
-northeast is empty.
+The picture shows the routed layout of run 004: the seven banks stand as
+teeth on the north and south edges, and the notch at the northeast is empty
+of cells.
 
-**The block is not signed off.** The design has been taken to a placed trial
-netlist. Clock tree, routing, GDS and the whole sign-off run are the next
-work, listed below.
+**The block is not signed off.** It has been taken to a routed GDS (run 004)
+whose sign-off run failed on the power grid reaching two SRAMs, on slew, on
+one setup endpoint (-1.54 ps) and on the netlist structure list. The open
+items stand in `signoff/pending`.
 
 ## Targets and results
 
-The figures below come from commit 6e2c297 unless a row says otherwise, and
-each names the run that produced it. Runs are recorded in `runs/`.
+The placed figures come from commit 6e2c297 (run 003), and the routed ones
+from run 004 on the same RTL with the layout stages of commit ea35125. Each
+row names the run that produced it. Runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -47,7 +49,15 @@ each names the run that produced it. Runs are recorded in `runs/`.
 | Control outputs known after reset (four-state) | none unknown | 8 passed, 0 failed | `make reset-sim` on the working tree after commit 4e726f8 |
 | Fixed latencies in the netlist | gather 4 cycles, broadcast 2 | every hop present, 17 passed, 0 failed | `make check-latency` on the run 002 placement |
 | Scan chains shift | every chain | 8 of 8 chains, lengths 2,333, 6 x 2,332, 161 | `make scan-sim` on the run 002 placement |
-| Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | none yet |
+| Setup at SS, routed, extracted | not negative | -1.54 ps on 1 of 33,320 endpoints | sign-off, run 004 |
+| Hold at FF, routed, extracted | not negative | passed at every corner | sign-off, run 004 |
+| Router violations | 0 | 0 | detailed route, run 004 |
+| Global route overflow | 0 | 0 | global route, run 004 |
+| SLVT share of cells, routed | at most 28% | 0.6% | final, run 004 |
+| Slew at SS | 0.32 ns | 583 pins over, worst 0.749 ns | sign-off electrical, run 004 |
+| Power grid, SRAM supplies, LVS, IR drop | pass | fail: bank 0 VDD and bank 5 VSS off the grid; IR not computed | sign-off, run 004 |
+| DRC | no new class of marker | not finished | sign-off, run 004 |
+| Per-lane gather and broadcast | table | gather 73 to 149 um, slack 332 to 466 ps; broadcast 77 to 86 um, slack 622 to 637 ps | `make lane-table`, run 004 (flow extraction) |
 
 ## Status
 
@@ -63,8 +73,12 @@ Closed:
   that CI runs.
 
 Open:
-- Clock tree, routing, fill, GDS, LEF, Liberty views and the whole sign-off
-  run, with the per-lane table of gather and broadcast paths.
+- Sign-off of the routed layout (run 004): the power grid misses bank 0 VDD
+  and bank 5 VSS (M9 strap pitch against the SRAM width), which fails grid,
+  macros and LVS and stops IR; 583 slew misses and two unbuffered scan
+  outputs; one setup endpoint at -1.54 ps; the structure list; DRC of the
+  power via stacks. The LEF, Liberty and SPEF hand-off views are not built.
+- RTL freeze is not declared.
 - The cell count is about twice the plan. The lanes (about 8,800 cells each
   against 3,550 planned) and the record FIFO (8,600 against 1,800) account
   for most of it.
