@@ -27,7 +27,7 @@ items stand in `signoff/pending`.
 ## Targets and results
 
 The placed figures come from commit 6e2c297 (run 003), and the routed ones
-from run 004 on the same RTL with the layout stages of commit ea35125. Each
+from run 004 on the netlist of run 002 with the layout stages of commit ea35125. Each
 row names the run that produced it. Runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run |
