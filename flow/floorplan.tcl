@@ -3,6 +3,15 @@
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
+# Constants across unit boundaries
+# ---------------------------------------------------------------------------
+
+# Cells that drive only constants go first (constants.tcl), and the flow's
+# dead-logic sweep follows this hook; the outline is sized without them.
+source [file join [file dirname [info script]] constants.tcl]
+eliminate_dead_logic
+
+# ---------------------------------------------------------------------------
 # Synthesized area
 # ---------------------------------------------------------------------------
 
