@@ -61,6 +61,13 @@ export MACRO_ROWS_HALO_X      = 2.16
 export MACRO_ROWS_HALO_Y      = 2.16
 export PDN_TCL                = flow/pdn.tcl
 
+# M9 supply straps, read by the grid and by the bank placement: the first
+# strap's centre at the offset from the core's west edge, the other net's
+# half a pitch further.
+export TVU_STRAP_WIDTH        = 1.6
+export TVU_STRAP_PITCH        = 12.0
+export TVU_STRAP_OFFSET       = 2.0
+
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 

@@ -24,17 +24,27 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0
+# VDD and VSS straps alternate every half pitch, so any 7.6 um of the core
+# holds one strap of each net. The banks are placed on that phase
+# (macros.tcl), each under one strap of each net.
+set strap_width $::env(TVU_STRAP_WIDTH)
+set strap_pitch $::env(TVU_STRAP_PITCH)
+set strap_offset $::env(TVU_STRAP_OFFSET)
+add_pdn_stripe -grid core -layer M9 -width $strap_width \
+    -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch -offset $strap_offset
 
+# Via arrays on the stacks keep their cuts 0.34 um apart: at the default
+# pitch the V6 cuts of one array stand 34 nm apart, against 45 nm in the
+# layout rules.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.34 0.34}
 
 # ---------------------------------------------------------------------------
 # Bank SRAMs
 # ---------------------------------------------------------------------------
 
-# The SRAM supply pins run across the macro on M4. M9 straps cross them and
-# drop stacks onto every pin.
+# The SRAM supply pins run across the macro on M4. The core grid's M9 straps
+# cross them, one of each net over every bank, and drop stacks onto every pin.
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells fakeram7_256x34 \
     -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid bank -layers {M4 M9} -max_columns 2
+add_pdn_connect -grid bank -layers {M4 M9} -max_columns 2 -cut_pitch {0.34 0.34}

@@ -308,6 +308,40 @@ foreach net [$block getNets] {
 item power_layers [expr {[llength $strap_layers] > 0 && [llength $bad_layers] == 0}] \
     "straps on [lsort $strap_layers], elsewhere: [lsort $bad_layers]"
 
+# Each bank's supply pins must be crossed in full by an M9 strap of VDD and
+# one of VSS, so that both nets drop stacks onto every pin.
+set strap_spans [dict create VDD {} VSS {}]
+foreach net [$block getNets] {
+    if {[$net getName] ni {VDD VSS}} continue
+    foreach wire [$net getSWires] {
+        foreach shape [$wire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M9"} continue
+            dict lappend strap_spans [$net getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+}
+set bank_faults {}
+set bank_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr bank_count
+    foreach supply {VDD VSS} {
+        set pin_box [[$inst findITerm $supply] getBBox]
+        set crossed 0
+        foreach span [dict get $strap_spans $supply] {
+            lassign $span x0 y0 x1 y1
+            if {$x0 >= [$pin_box xMin] && $x1 <= [$pin_box xMax] && $y0 <= [$pin_box yMin] && $y1 >= [$pin_box yMax]} {
+                set crossed 1
+            }
+        }
+        if {!$crossed} {
+            lappend bank_faults "[$inst getName]:$supply"
+        }
+    }
+}
+item bank_supply [expr {$bank_count > 0 && [llength $bank_faults] == 0}] \
+    "$bank_count banks, supply pins without a crossing M9 strap: [llength $bank_faults] $bank_faults"
+
 # ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
