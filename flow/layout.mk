@@ -24,3 +24,14 @@ export TVU_SDC                = flow/tvu_func.sdc
 # ---------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL   = flow/final.tcl
+
+# ---------------------------------------------------------------------------
+# Repair margins
+# ---------------------------------------------------------------------------
+
+# Sign-off extracts its own parasitics: repair aims 10% inside the slew and
+# capacitance limits, and 10 ps inside the setup limit, so that the routed
+# design keeps what the estimates promised.
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
+export SETUP_SLACK_MARGIN     = 10

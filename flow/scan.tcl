@@ -232,7 +232,19 @@ foreach chain $chains {
         set tied [$input getNet]
         $input connect $previous
     } else {
-        $port_out connect $previous
+        # No port buffer survived the tie: the chain's last stage reaches the
+        # port through a buffer of its own, placed on that stage and moved by
+        # legalization.
+        set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+        [$buffer findITerm A] connect $previous
+        set buffered [odb::dbNet_create $block "scan_out_buffered_$index"]
+        [$buffer findITerm Y] connect $buffered
+        if {$tied ne "NULL"} {
+            $port_out disconnect
+        }
+        $port_out connect $buffered
+        $buffer setLocation {*}[[lindex $chain end] getLocation]
+        $buffer setPlacementStatus PLACED
     }
     if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
         set loads 0
