@@ -17,17 +17,26 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-FLOOR_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/halos.tcl flow/pins.tcl flow/pdn.tcl
+FLOOR_SCRIPTS := flow/floorplan.tcl flow/constants.tcl flow/macros.tcl flow/halos.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan.tcl
-CTS_SCRIPTS   := flow/layout.mk flow/cts.tcl flow/post_cts.tcl
+CTS_SCRIPTS   := flow/cts.tcl flow/post_cts.tcl
 FINAL_SCRIPTS := flow/final.tcl
 
 # Stages after global placement read their own settings on top of the
-# shared ones. They start from the placed database as it stands, since the
-# stages before it follow the RTL's time stamps.
+# shared ones.
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/layout.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 \
 	DONT_USE_CELLS='$(DONT_USE)'
+
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stage depends on a stamp that holds a digest of its inputs and is
+# rewritten only when that digest changes. The digests are taken when make
+# starts, so a stage whose inputs an earlier stage of the same call rebuilds
+# needs a second call; 'make signoff' calls make once a stage.
+STAMPS := $(WORK)/stamps/$(VARIANT)
+content = $(shell mkdir -p $(STAMPS); f=$(STAMPS)/$(1); \
+	d=$$(cat $(2) 2>/dev/null | sha1sum | cut -c1-40); \
+	[ "$$(cat $$f 2>/dev/null)" = "$$d" ] || echo "$$d" > $$f; echo $$f)
 
 .PHONY: synth floorplan place resize cts grt route final gds check-floorplan clean-flow
 
@@ -37,16 +46,16 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 synth: $(RESULTS)/1_2_yosys.v
 
-$(RESULTS)/1_2_yosys.v: $(RTL) flow/config.mk flow/synth.tcl
+$(RESULTS)/1_2_yosys.v: $(call content,synth,$(RTL) design.json flow/config.mk flow/synth.tcl)
 	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
 
 # ---------------------------------------------------------------------------
-# Floorplan: outline, banks, pins, taps, grid
+# Floorplan: constants swept, outline, banks, pins, taps, grid
 # ---------------------------------------------------------------------------
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v flow/tvu_func.sdc $(FLOOR_SCRIPTS)
+$(RESULTS)/2_floorplan.odb: $(call content,floorplan,$(RESULTS)/1_2_yosys.v flow/tvu_func.sdc $(FLOOR_SCRIPTS)) | $(RESULTS)/1_2_yosys.v
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-1_synth do-floorplan
 
 # ---------------------------------------------------------------------------
@@ -55,7 +64,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v flow/tvu_func.sdc $(FLOOR_SCR
 
 place: $(RESULTS)/3_3_place_gp.odb
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(RESULTS)/3_3_place_gp.odb: $(call content,place,$(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)) | $(RESULTS)/2_floorplan.odb
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # ---------------------------------------------------------------------------
@@ -64,8 +73,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 
 resize: $(RESULTS)/3_place.odb
 
-$(RESULTS)/3_place.odb: flow/layout.mk
-	test -f $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_place.odb: $(call content,resize,$(RESULTS)/3_3_place_gp.odb flow/layout.mk) | $(RESULTS)/3_3_place_gp.odb
 	$(LAYOUT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # ---------------------------------------------------------------------------
@@ -74,7 +82,7 @@ $(RESULTS)/3_place.odb: flow/layout.mk
 
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
+$(RESULTS)/4_cts.odb: $(call content,cts,$(RESULTS)/3_place.odb flow/layout.mk $(CTS_SCRIPTS)) | $(RESULTS)/3_place.odb
 	$(LAYOUT) do-cts
 
 # ---------------------------------------------------------------------------
@@ -83,12 +91,12 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS)
 
 grt: $(RESULTS)/5_1_grt.odb
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_1_grt.odb: $(call content,grt,$(RESULTS)/4_cts.odb flow/layout.mk) | $(RESULTS)/4_cts.odb
 	$(LAYOUT) do-5_1_grt
 
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(call content,route,$(RESULTS)/5_1_grt.odb flow/layout.mk) | $(RESULTS)/5_1_grt.odb
 	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ---------------------------------------------------------------------------
@@ -97,13 +105,38 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 final: $(RESULTS)/6_final.odb
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+$(RESULTS)/6_final.odb: $(call content,final,$(RESULTS)/5_route.odb flow/layout.mk $(FINAL_SCRIPTS)) | $(RESULTS)/5_route.odb
 	$(LAYOUT) do-finish
 
 gds: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.gds: $(call content,gds,$(RESULTS)/6_final.odb) | $(RESULTS)/6_final.odb
 	$(LAYOUT) do-gds
+
+# ---------------------------------------------------------------------------
+# Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC
+# ---------------------------------------------------------------------------
+
+VIEWS := build/views
+
+.PHONY: views check-lef
+
+# Each corner's timing model is written in a session of its own.
+views:
+	test -f $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	for corner in SS FF; do \
+		VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_CORNER=$$corner \
+		VIEW_OUT=$(VIEWS) openroad -no_init -no_splash -exit scripts/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
+		|| { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/shape_lef.py $(VIEWS)/tvu_abstract.lef $(RESULTS)/6_final.def $(VIEWS)/tvu.lef
+	cp $(RESULTS)/6_final.gds $(VIEWS)/tvu.gds
+	cp $(RESULTS)/6_final.spef $(VIEWS)/tvu.spef
+	ls -l $(VIEWS)
+
+check-lef:
+	python3 scripts/check_lef.py $(VIEWS)/tvu.lef
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -152,9 +185,10 @@ ci: model cases-current unit reset-sim function early check-floorplan check-late
 reset-sim:
 	bash scripts/reset_sim.sh
 
-# Runs on the placed database as it stands, so run place first.
+# Runs on the placed database as it stands (CI), or on SCAN_DB.
+SCAN_DB ?= $(RESULTS)/3_3_place_gp.odb
 scan-sim:
-	bash scripts/scan_sim.sh $(RESULTS)/3_3_place_gp.odb
+	bash scripts/scan_sim.sh $(SCAN_DB)
 
 # ---------------------------------------------------------------------------
 # Fixed latencies and the per-lane table
@@ -169,3 +203,30 @@ lane-table:
 	openroad -python -no_splash scripts/lane_lengths.py $(RESULTS)/6_final.odb build/lane_lengths.txt
 	ROUTED_DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef LENGTHS=build/lane_lengths.txt \
 		TABLE=build/lane_table.txt openroad -no_init -no_splash -exit scripts/lane_table.tcl
+
+# ---------------------------------------------------------------------------
+# Sign-off: every stage from a clean checkout, the views, the sign-off run
+# and the project's own scripts
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff own-checks
+
+# One make call a stage, so that each stage sees the digests of what the
+# stage before it built.
+signoff:
+	for stage in synth floorplan place resize cts grt route final gds views; do \
+		$(MAKE) --no-print-directory $$stage || exit 1; \
+	done
+	status=0; \
+	signoff run signoff/tvu.toml -j 8 --record || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's checks of what sign-off does not judge, on the final layout.
+own-checks:
+	status=0; \
+	for target in check-floorplan check-latency reset-sim check-lef lane-table; do \
+		$(MAKE) --no-print-directory $$target || { echo "own-checks: $$target failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(RESULTS)/6_final.odb || { echo "own-checks: scan-sim failed"; status=1; }; \
+	exit $$status

@@ -43,7 +43,11 @@ if {$mode eq "shift"} {
 # ---------------------------------------------------------------------------
 
 set_load 4 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written without a driving cell, which the model would
+# count into every arc (scripts/views.tcl).
+if {![info exists ::tvu_no_driving_cell]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # ---------------------------------------------------------------------------
 # On-chip variation
