@@ -545,22 +545,29 @@ read ports go to both neighbouring lanes.
 The die is an L. Its bounding box is 1.6:1 landscape and its northeast
 corner is cut away, 40% of the width by 45% of the height, for the tracker's
 line buffers. The core is the L inset by 1.08 um, sized so that the
-synthesized standard cells and the SRAMs fill 47% of it. The figures of the
-first placed run are given in the following table.
+synthesized standard cells and the SRAMs fill 47% of it. Cells that drive
+only constants (left where a unit's input is tied at the level above) are
+replaced by tie cells before the outline is sized.
+
+The RTL is frozen, and the outline below is the frozen one: it is what the
+floorplan script computes from the synthesized netlist of the frozen RTL
+(run 005 in the run records). The figures are given in the following table.
 
 ============================== ==================
 Quantity                       Value
 ============================== ==================
-standard-cell area             12,917 um2
-SRAM area (7 x 375 um2)        2,625 um2
-core L area                    33,082 um2
-bounding box                   257.472 x 160.920 um
-notch                          102.978 x 72.360 um
-inner corner of the notch      (154.494, 88.560) um
+standard-cell area             12,852.6 um2
+SRAM area (7 x 375 um2)        2,625.4 um2
+core L area                    32,943.0 um2
+utilization over the core L    47.0%
+bounding box                   256.932 x 160.650 um
+notch                          102.762 x 72.360 um
+inner corner of the notch      (154.170, 88.290) um
+die area (the L)               33,840.3 um2
 ============================== ==================
 
-The outline is computed by the floorplan script from the synthesized netlist,
-and is fixed when the RTL is frozen.
+From the freeze on, an RTL change needs a reason from a report, a review or
+a failing test, and the outline is computed again only with such a change.
 
 8.2 Banks, lanes and pins
 -------------------------
@@ -579,10 +586,13 @@ the centre on M5.
 8.3 Power and routing
 ---------------------
 
-Signals use M1 to M7. The power grid uses M9 straps (1.6 um wide, 12 um
-pitch) with via stacks to the M2 rails and the SRAMs' M4 supply pins. M8
-straps are not yet in the grid (section 10). The static drop limit is 3% on
-each rail, with 1.5 mW for each SRAM.
+Signals use M1 to M7. The power grid uses M9 straps 1.6 um wide, VDD and
+VSS alternating every 6 um (12 um pitch for each net), with via stacks to the
+M2 rails and to the SRAMs' M4 supply pins, each stack's cuts 0.34 um apart.
+The banks are placed on the straps' phase, so that one strap of each net
+crosses every bank's supply pins in full. M8 straps are not in the grid
+(PDN-0179 on horizontal M8 straps). The static drop limit is 3% on each
+rail, with 1.5 mW for each SRAM.
 
 9. Clocks and timing budget
 ===========================
@@ -602,6 +612,12 @@ wire after uncertainty, derate, clock to output, setup and skew. Port budgets
 count from the mean clock arrival at the registers: 330 ps for ``obs_``,
 470 ps for ``pose_``, 425 ps for ``trk_``, 5 ns for ``apb_`` on ``pclk``, and
 half the period for every other port.
+
+The block has one level, ``tvu``, signed off flat: its units are modules of
+one netlist and no unit is hardened on its own, so timing across a hierarchy
+of hardened blocks, and the margin that flat timing at a top would ask of
+them, does not arise inside it. The integrator times the block from its
+views at SS and FF (README, hand-off views).
 
 The reset pins and the configuration and status crossings are bounded by
 ``set_max_delay`` with no hold check, each with its reason in the
