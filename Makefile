@@ -230,3 +230,12 @@ own-checks:
 	done; \
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(RESULTS)/6_final.odb || { echo "own-checks: scan-sim failed"; status=1; }; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Layout picture of the README (generated, committed)
+# ---------------------------------------------------------------------------
+
+.PHONY: picture
+
+picture:
+	$${PYTHON_EXE:-python3} scripts/picture.py $(RESULTS)/6_final.gds doc/images/routed.png
