@@ -239,3 +239,12 @@ own-checks:
 
 picture:
 	$${PYTHON_EXE:-python3} scripts/picture.py $(RESULTS)/6_final.gds doc/images/routed.png
+
+# ---------------------------------------------------------------------------
+# The project's own checks, each run once on a bad input
+# ---------------------------------------------------------------------------
+
+.PHONY: own-checks-fail
+
+own-checks-fail:
+	bash scripts/own_checks_fail.sh

@@ -21,6 +21,10 @@ read_db $::env(NETLIST_DB)
 set ::env(SIGNOFF_MODE) func
 read_sdc flow/tvu_func.sdc
 
+# Shift paths run from any flop to the next in its chain, so scan is held
+# off here and a skipped stage is looked for at the data pins only.
+set_case_analysis 0 [get_ports scan_en]
+
 set passed 0
 set failed 0
 
@@ -43,6 +47,29 @@ proc hop {name from to} {
     incr passed
 }
 
+# A register that a stage loses on one bit leaves the hop's other bits in
+# place, so each stage is also held to carry every path: none may go from
+# the stage before it to the stage after it.
+proc no_skip {name from to} {
+    global passed failed
+    set from_cells [get_cells -quiet $from]
+    set to_pins [get_pins -quiet $to/D]
+    if {[llength $from_cells] == 0 || [llength $to_pins] == 0} {
+        puts "FAIL $name: no cells for $from or no data pins for $to"
+        incr failed
+        return
+    }
+    set ends [find_timing_paths -from $from_cells -to $to_pins -path_delay max -group_path_count 10]
+    if {[llength $ends] > 0} {
+        set end [get_full_name [get_property [lindex $ends 0] endpoint]]
+        puts "FAIL $name: [llength $ends] or more paths from $from straight to $to, one ends at $end"
+        incr failed
+        return
+    }
+    puts "PASS $name: no path from $from straight to $to"
+    incr passed
+}
+
 # ---------------------------------------------------------------------------
 # Gather: term register, tree input, carry-save, sum, solver input
 # ---------------------------------------------------------------------------
@@ -53,6 +80,11 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 hop "gather cycle 2" "tree/term_q*" "tree/save_a*"
 hop "gather cycle 3" "tree/save_a*" "tree/sum_a*"
 hop "gather cycle 4" "tree/sum_a*" "solver/*"
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    no_skip "gather $lane skips no stage" "lanes?${lane}?.unit/accumulator*" "tree/save_a*"
+}
+no_skip "gather cycle 2 skipped by none" "tree/term_q*" "tree/sum_a*"
+no_skip "gather cycle 3 skipped by none" "tree/save_a*" "solver/*"
 
 # ---------------------------------------------------------------------------
 # Broadcast: solver output, arm register, lane point register
@@ -63,6 +95,7 @@ hop "broadcast cycle 1, arm 1" "solver/pt_x*" "arm1_pt_x*"
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set arm [expr {$lane < 4 ? 0 : 1}]
     hop "broadcast $lane cycle 2" "arm${arm}_pt_x*" "lanes?${lane}?.unit/point_x*"
+    no_skip "broadcast $lane skips no stage" "solver/pt_x*" "lanes?${lane}?.unit/point_x*"
 }
 
 puts "$passed passed, $failed failed"

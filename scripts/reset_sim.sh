@@ -10,7 +10,8 @@ for file in "$@"; do
 done
 cd "$(dirname "$0")/.."
 
-out=build/reset_sim
+out=${RESET_SIM_OUT:-build/reset_sim}
+bench=${RESET_BENCH:-tests/reset/tvu_reset_tb.v}
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -42,7 +43,7 @@ done
 [ ${#rtl[@]} -gt 0 ] || fail "no RTL files in design.json"
 
 iverilog -g2012 -o "$out/tvu_reset_tb.vvp" -s tvu_reset_tb \
-    tests/reset/tvu_reset_tb.v "${rtl[@]}" tests/unit/icg_cell_model.v "$out/fakeram7_256x34.v" \
+    "$bench" "${rtl[@]}" tests/unit/icg_cell_model.v "$out/fakeram7_256x34.v" \
     > "$out/build.log" 2>&1 || { cat "$out/build.log"; fail "build failed"; }
 
 vvp -n "$out/tvu_reset_tb.vvp" > "$out/sim.log" 2>&1

@@ -8,7 +8,7 @@ database=$(realpath -m "${1:-$(dirname "$0")/../build/flow/results/asap7/tvu/bas
 cd "$(dirname "$0")/.."
 
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-out=build/scan_sim
+out=${SCAN_SIM_OUT:-build/scan_sim}
 rm -rf "$out"
 mkdir -p "$out/lib"
 
