@@ -114,6 +114,33 @@ $(RESULTS)/6_final.gds: $(call content,gds,$(RESULTS)/6_final.odb) | $(RESULTS)/
 	$(LAYOUT) do-gds
 
 # ---------------------------------------------------------------------------
+# ECO on the routed database: slew and setup repair, incremental routing
+# ---------------------------------------------------------------------------
+
+# The repaired design is a variant of its own, so that the routed database
+# stays as the flow wrote it. The flow's final report and GDS steps then run
+# on it.
+ECO_VARIANT   := $(VARIANT)-eco
+FINAL         := $(WORK)/results/asap7/tvu/$(ECO_VARIANT)
+LAYOUT_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/layout.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=8 \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: eco eco-gds
+
+eco: $(FINAL)/6_1_fill.odb
+
+$(FINAL)/6_1_fill.odb: $(call content,eco,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl flow/layout.mk) | $(RESULTS)/6_final.gds
+	$(LAYOUT_ECO) run RUN_SCRIPT=flow/eco.tcl ECO_SOURCE=$(RESULTS) RUN_LOG_NAME_STEM=6_0_eco
+	test -s $@
+
+eco-gds: $(FINAL)/6_final.gds
+
+$(FINAL)/6_final.gds: $(call content,eco-gds,$(FINAL)/6_1_fill.odb $(FINAL_SCRIPTS)) | $(FINAL)/6_1_fill.odb
+	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
+	$(LAYOUT_ECO) do-6_report do-gds
+
+# ---------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC
 # ---------------------------------------------------------------------------
 
@@ -123,16 +150,16 @@ VIEWS := build/views
 
 # Each corner's timing model is written in a session of its own.
 views:
-	test -f $(RESULTS)/6_final.gds
+	test -f $(FINAL)/6_final.gds
 	mkdir -p $(VIEWS)
 	for corner in SS FF; do \
-		VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_CORNER=$$corner \
+		VIEW_DB=$(FINAL)/6_final.odb VIEW_SPEF=$(FINAL)/6_final.spef VIEW_CORNER=$$corner \
 		VIEW_OUT=$(VIEWS) openroad -no_init -no_splash -exit scripts/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
 		|| { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
 	done
-	python3 scripts/shape_lef.py $(VIEWS)/tvu_abstract.lef $(RESULTS)/6_final.def $(VIEWS)/tvu.lef
-	cp $(RESULTS)/6_final.gds $(VIEWS)/tvu.gds
-	cp $(RESULTS)/6_final.spef $(VIEWS)/tvu.spef
+	python3 scripts/shape_lef.py $(VIEWS)/tvu_abstract.lef $(FINAL)/6_final.def $(VIEWS)/tvu.lef
+	cp $(FINAL)/6_final.gds $(VIEWS)/tvu.gds
+	cp $(FINAL)/6_final.spef $(VIEWS)/tvu.spef
 	ls -l $(VIEWS)
 
 check-lef:
@@ -196,12 +223,14 @@ scan-sim:
 
 .PHONY: check-latency lane-table
 
+# Runs on the placed database (CI), or on NETLIST_DB.
+NETLIST_DB ?= $(RESULTS)/3_3_place_gp.odb
 check-latency:
-	NETLIST_DB=$(RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -exit scripts/check_latency.tcl
+	NETLIST_DB=$(NETLIST_DB) openroad -no_init -no_splash -exit scripts/check_latency.tcl
 
 lane-table:
-	openroad -python -no_splash scripts/lane_lengths.py $(RESULTS)/6_final.odb build/lane_lengths.txt
-	ROUTED_DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef LENGTHS=build/lane_lengths.txt \
+	openroad -python -no_splash scripts/lane_lengths.py $(FINAL)/6_final.odb build/lane_lengths.txt
+	ROUTED_DB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef LENGTHS=build/lane_lengths.txt \
 		TABLE=build/lane_table.txt openroad -no_init -no_splash -exit scripts/lane_table.tcl
 
 # ---------------------------------------------------------------------------
@@ -214,7 +243,7 @@ lane-table:
 # One make call a stage, so that each stage sees the digests of what the
 # stage before it built.
 signoff:
-	for stage in synth floorplan place resize cts grt route final gds views; do \
+	for stage in synth floorplan place resize cts grt route final gds eco eco-gds views; do \
 		$(MAKE) --no-print-directory $$stage || exit 1; \
 	done
 	status=0; \
@@ -225,10 +254,11 @@ signoff:
 # The project's checks of what sign-off does not judge, on the final layout.
 own-checks:
 	status=0; \
-	for target in check-floorplan check-latency reset-sim check-lef lane-table; do \
+	for target in check-floorplan reset-sim check-lef lane-table; do \
 		$(MAKE) --no-print-directory $$target || { echo "own-checks: $$target failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(RESULTS)/6_final.odb || { echo "own-checks: scan-sim failed"; status=1; }; \
+	$(MAKE) --no-print-directory check-latency NETLIST_DB=$(FINAL)/6_final.odb || { echo "own-checks: check-latency failed"; status=1; }; \
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL)/6_final.odb || { echo "own-checks: scan-sim failed"; status=1; }; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -238,7 +268,7 @@ own-checks:
 .PHONY: picture
 
 picture:
-	$${PYTHON_EXE:-python3} scripts/picture.py $(RESULTS)/6_final.gds doc/images/routed.png
+	$${PYTHON_EXE:-python3} scripts/picture.py $(FINAL)/6_final.gds doc/images/routed.png
 
 # ---------------------------------------------------------------------------
 # The project's own checks, each run once on a bad input

@@ -1,5 +1,5 @@
 # ===========================================================================
-# check_latency.tcl : fixed gather and broadcast latencies in the netlist
+# check_latency.tcl : fixed latencies and SLVT share in the netlist
 # ===========================================================================
 
 # The gather must reach the solver's input registers within 4 cycles of the
@@ -96,6 +96,29 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set arm [expr {$lane < 4 ? 0 : 1}]
     hop "broadcast $lane cycle 2" "arm${arm}_pt_x*" "lanes?${lane}?.unit/point_x*"
     no_skip "broadcast $lane skips no stage" "solver/pt_x*" "lanes?${lane}?.unit/point_x*"
+}
+
+# ---------------------------------------------------------------------------
+# SLVT share of the cells with a logic function
+# ---------------------------------------------------------------------------
+
+set logic_cells 0
+set slvt_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_cells
+    }
+}
+set slvt_share [expr {$logic_cells > 0 ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+if {$logic_cells > 0 && $slvt_share <= 28.0} {
+    puts [format "PASS slvt share: %.1f%% of %d cells (at most 28%%)" $slvt_share $logic_cells]
+    incr passed
+} else {
+    puts [format "FAIL slvt share: %.1f%% of %d cells (at most 28%%)" $slvt_share $logic_cells]
+    incr failed
 }
 
 puts "$passed passed, $failed failed"

@@ -69,6 +69,36 @@ else
 fi
 
 # ---------------------------------------------------------------------------
+# SLVT share: every second logic cell swapped to its SLVT twin
+# ---------------------------------------------------------------------------
+
+cat > "$work/swap_slvt.tcl" <<'EOF'
+read_db $::env(SOURCE_DB)
+set db [ord::get_db]
+set swapped 0
+set index 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_[LR]$} $name -> base]} continue
+    if {[incr index] % 2} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$twin ne "NULL" && [$inst swapMaster $twin]} {
+        incr swapped
+    }
+}
+puts "$swapped cells swapped to SLVT"
+write_db $::env(TARGET_DB)
+EOF
+
+if edit_db "$work/swap_slvt.tcl" $results/3_3_place_gp.odb "$work/place_slvt.odb" "$work/swap_slvt.log"; then
+    NETLIST_DB=$work/place_slvt.odb openroad -no_init -no_splash -exit scripts/check_latency.tcl \
+        > "$work/check_slvt.log" 2>&1
+    verdict check_latency_slvt $? '^FAIL slvt share' "$work/check_slvt.log"
+else
+    no_input check_latency_slvt "$work/swap_slvt.log"
+fi
+
+# ---------------------------------------------------------------------------
 # LEF: obstruction reaching into the notch
 # ---------------------------------------------------------------------------
 

@@ -30,11 +30,12 @@ file mkdir $out
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libs {}
-foreach group {AO INVBUF OA SEQ SIMPLE} {
+# the releases that the flow reads
+foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
     foreach flavour {LVT RVT SLVT} {
-        set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]
+        set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${release}.lib*]
         if {[llength $found] != 1} {
-            error "views: expected one $group $flavour library at $corner, found [llength $found]"
+            error "views: expected one $group $flavour library of $release at $corner, found [llength $found]"
         }
         lappend libs [lindex $found 0]
     }
@@ -68,8 +69,19 @@ write_timing_model -library_name tvu_$corner $out/tvu_$corner.lib
 puts "views: wrote $out/tvu_$corner.lib"
 
 if {$corner eq "SS"} {
-    write_verilog -remove_cells [get_lib_cells {*/FILLER* */DECAP* */TAPCELL*}] $out/tvu.v
     write_abstract_lef -bloat_occupied_layers $out/tvu_abstract.lef
+
+    # Fill, decap and tap cells have no Liberty view, so write_verilog cannot
+    # leave them out by name: they are taken out of this session's copy.
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "views: $removed fill, decap and tap cells left out of the netlist"
+    write_verilog $out/tvu.v
     file copy -force flow/tvu_func.sdc $out/tvu.sdc
     puts "views: wrote $out/tvu.v, $out/tvu_abstract.lef, $out/tvu.sdc"
 }
