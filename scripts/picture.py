@@ -4,7 +4,7 @@
     $PYTHON_EXE scripts/picture.py 6_final.gds doc/images/routed.png
 
 Generated file: doc/images/routed.png is written by this script (make
-picture). M2 to M7 and the SRAMs are shown; the supply layers M8 and M9,
+picture). M3 to M7 and the SRAMs are shown; the supply layers M8 and M9,
 fill and the cells' inner layers are left out, so that the banks, the
 routing and the empty notch stand out. Exit 1 when no picture is written.
 """
@@ -19,7 +19,6 @@ WIDTH = 1600
 
 # ASAP7 GDS layer numbers (the platform's layer map) and colours.
 LAYERS = [
-    ("M2", 20, 0x3060ff),
     ("M3", 30, 0x20b020),
     ("M4", 40, 0xe0a000),
     ("M5", 50, 0xd03030),
@@ -47,11 +46,14 @@ def main():
         props.fill_color = colour
         props.frame_color = colour
         props.dither_pattern = 0 if name != "die" else 1
-        props.transparent = True
+        props.transparent = False
         view.insert_layer(view.end_layers(), props)
+    view.set_config("grid-visible", "false")
+    view.set_config("cell-box-visible", "false")
+    view.set_config("background-color", "#000000")
     view.max_hier()
-    view.zoom_fit()
-    box = view.box()
+    box = view.cellview(0).layout().top_cell().dbbox().enlarged(2.0, 2.0)
+    view.zoom_box(box)
     height = int(WIDTH * box.height() / box.width())
     view.save_image(png, WIDTH, height)
     if not os.path.exists(png) or os.path.getsize(png) == 0:
