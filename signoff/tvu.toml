@@ -7,8 +7,9 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/tvu/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/tvu/base/6_final.odb"
-gds   = "build/flow/results/asap7/tvu/base/6_final.gds"
+# the routed design after the ECO stage (make eco eco-gds)
+odb   = "build/flow/results/asap7/tvu/base-eco/6_final.odb"
+gds   = "build/flow/results/asap7/tvu/base-eco/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 
