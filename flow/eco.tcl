@@ -77,7 +77,9 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Hold passed at sign-off, so only misses that the repair itself makes are
+# mended; a margin would add buffers, and neighbours, for no sign-off item.
+repair_timing -hold -hold_margin 0
 
 # Only new and resized cells move in legalization.
 set locked {}
@@ -101,10 +103,45 @@ check_placement -verbose
 # Wires of the changed nets
 # ---------------------------------------------------------------------------
 
-set changed [dict create]
+# A new or moved cell can take the access points of its neighbours' pins,
+# and the detailed router then stops on an untouched net (DRT-1231). The
+# nets of every cell within a margin of a changed cell are routed again too.
+set margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set bin_size [expr {10 * $margin}]
+set bins [dict create]
+set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [instance_key $inst]} continue
+    if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [instance_key $inst]} {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend bins "[expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]" $inst
+    } else {
+        lappend moved $inst
+    }
+}
+set near [dict create]
+foreach inst $moved {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    dict set near [$inst getName] $inst
+    for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
+        for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
+            if {![dict exists $bins "$bx $by"]} continue
+            foreach other [dict get $bins "$bx $by"] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1
+                    || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+                dict set near [$other getName] $other
+            }
+        }
+    }
+}
+set changed [dict create]
+foreach inst [dict values $near] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -112,6 +149,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+puts "eco: [llength $moved] new or changed cells, [dict size $near] with their neighbours"
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -134,8 +172,38 @@ puts "eco: [dict size $changed] nets changed, $destroyed routed wires removed"
 # Routing of the changed nets
 # ---------------------------------------------------------------------------
 
+# The router keeps the access points of the first routing, and some pins of
+# unchanged cells on rerouted nets had none (DRT-1231): they are computed
+# again for every pin, as before global routing.
+pin_access
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+# DRT-1231 names only the first pin without an access point and stops. The
+# nets of that pin's cell lose their wires too, and the router runs again,
+# up to three times; the pin is read from this session's log.
+set log $::env(LOG_DIR)/6_0_eco.log
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]]
+    if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
+        error "eco: detailed routing failed: $message"
+    }
+    set pin [lindex $pins end]
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+        set pin [string map {\\ ""} $pin]
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: detailed routing failed at $pin, a cell not found"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: attempt $attempt stopped at $pin, wires of [$inst getName] removed"
+}
 if {![design_is_routed]} {
     error "eco: nets left unrouted"
 }

@@ -87,3 +87,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------- outline
+
+# the outline frozen with the RTL (specification, section on the outline):
+# the bounding box of the L, to the placement grid
+[[goal]]
+figure = "die_width_um"
+min    = 256.93
+max    = 256.94
+
+[[goal]]
+figure = "die_height_um"
+min    = 160.64
+max    = 160.66
