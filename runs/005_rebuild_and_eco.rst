@@ -117,14 +117,16 @@ routing, and the pin named by DRT-1231 had none for its rerouted net.
 ``make own-checks`` ran on run 005 (floorplan check, reset simulation, LEF
 check); the lane table and the scan simulation on the final database did
 not run in that call, since the Makefile had moved them to the ECO result
-before it existed. They were run on the routed database by hand, and the
-latency check, with the SLVT share added, on the final netlist:
+before it existed. They were run on the final database by hand
+(``make scan-sim SCAN_DB=...``, the lane table scripts), as was the
+latency check with the SLVT share added:
 
 .. code-block:: text
 
    check_lef: outline, notch (21 obstructed layers, none in the notch), obs_pins (50) passed
    reset_sim: 8 passed, 0 failed
    check_latency on 6_final.odb: 32 passed, 0 failed; slvt share 0.6% of 108000 cells
+   scan_sim on 6_final.odb: 8 chains of 2333, 6 x 2332 and 161 flops, 9 passed, 0 failed
 
 The per-lane table was read from the final database of run 005 with the
 flow's extraction (the same figures as sign-off's, section 2) at SS.
@@ -148,6 +150,5 @@ the cells swapped to SLVT, and a missing SPEF).
 5. Not done
 ===========
 
-The scan shift simulation has not run on the final database of run 005
-(it ran on the placement, in CI). Sign-off has not judged the ECO result.
+Sign-off has not judged the ECO result.
 The cause of the RTL comparison's differences in the solver is not found.

@@ -62,7 +62,7 @@ recorded in `runs/`.
 | RTL against the netlist | equal | 568 of 16,842 registers differ, in the solver | sign-off rtl, run 005 |
 | Netlist against the layout, bench on the netlist | equal, all pass | 6 of 6 items; every gate-level bench item | sign-off equiv, gatesim, run 005 |
 | Fixed latencies in the netlist | gather 4 cycles, broadcast 2 | every hop present, no stage skipped, 31 passed | `make check-latency`, run 005 placement |
-| Scan chains shift | every chain | 8 of 8 chains, lengths 2,333, 6 x 2,332, 161 | `make scan-sim`, run 005 placement |
+| Scan chains shift | every chain | 8 of 8 chains, lengths 2,333, 6 x 2,332, 161, 9 items pass | `make scan-sim` on the run 005 placement (CI) and final database |
 | Per-lane gather and broadcast | table | gather 82 to 147 um, slack 354 to 468 ps; broadcast 24 to 90 um, slack 549 to 618 ps | lane table scripts on the run 005 final database (flow extraction, SS) |
 | Control outputs known after reset (four-state) | none unknown | 8 passed, 0 failed | `make reset-sim`, run 005 |
 | LEF view: free notch, `obs_` pins on its edges | pass | 3 of 3 items | `make check-lef`, run 005 |
@@ -91,8 +91,6 @@ Open:
   estimate); its detailed routing first stopped on a pin without an access
   point (DRT-1231), now runs with access points computed again, and its
   routed result has not been judged by sign-off.
-- The scan shift simulation has run on the placed netlist of run 005, not
-  yet on its final netlist.
 - The RTL comparison of sign-off finds 568 of 16,842 registers whose next
   states differ from the RTL, all in the solver (its product, operand,
   subtract and reciprocal seed registers), with 5 RTL registers unpaired.
