@@ -31,9 +31,11 @@ by sign-off yet. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
-The figures come from run 005 on commit 01e5b86 (the flow and its stages)
-and from the ECO stage of commit 6d96bff, as each row says. Runs are
-recorded in `runs/`.
+The figures come from run 005. Its stages ran on the flow of commit
+01e5b86, its `make signoff` on commit 4295d51 with the view script of
+commit 6d96bff, and the checks run by hand afterwards with the scripts of
+commit 6d96bff.
+Runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
