@@ -43,7 +43,7 @@ Runs are recorded in `runs/`.
 | Window of 256 tracks | at most 21,250 cycles | 18,662 cycles | sign-off bench, run 005 |
 | Bench runs on the RTL | all pass | 16 of 16 items | sign-off bench, run 005 |
 | Line and branch coverage | at least 90% | 99.5% of lines, 98.0% of branches | sign-off coverage, run 005 |
-| Mutants caught | see the limits | 93.3%, 90.0% of control mutants; 4 survivors listed below | sign-off mutants, run 005 |
+| Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 90.0%; 4 survivors listed below | sign-off mutants, run 005 |
 | Synthesized cells (limit 1.5 x 100,000) | at most 150,000 | 97,939 | sign-off size, run 005 |
 | Placed cells (planned about 50,000) | about 50,000 | 108,000 | sign-off placement, run 005 |
 | Utilization over the L | 47% at the floorplan | 47.0% at the floorplan, 49.8% placed | floorplan and `make check-floorplan`, run 005 |
