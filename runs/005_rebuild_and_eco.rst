@@ -103,13 +103,21 @@ Attempt Setting                                                      End
 3       hold margin 0 (no hold buffer), nets of every cell within    DRT-1231 at the same pin
         1 um of a changed cell rerouted (45 cells, 1,447 with
         neighbours, 2,737 nets)
-4       access points computed again for every pin (pin_access)      running at the time of
-        before global routing                                        this record
+4       access points computed again for every pin (pin_access)      past DRT-1231, but the
+        before global routing                                        first pass rerouted
+                                                                     nearly all nets (33,344
+                                                                     violations, then 5,120);
+                                                                     stopped in the third pass
+                                                                     with the session
 ======= ============================================================ ==========================
 
 Hold passed at sign-off (+4.6 ps at FF), so the ECO mends only hold misses
 that it makes itself. The router keeps the access points of the first
 routing, and the pin named by DRT-1231 had none for its rerouted net.
+Computing them again cured that, but the detailed router then treated
+nearly every net as changed, so the ECO takes as long as the first routing
+(about 90 minutes). Keeping the first access points and computing new ones
+only for the cells around the failing pin is the next step.
 
 4. Own scripts
 ==============

@@ -90,9 +90,10 @@ Open:
 - Setup at SS (-47.5 ps) and slew (105 pins at SS) of run 005, both on the
   reciprocal seed table's net of 142 loads. The ECO stage (`make eco
   eco-gds`) buffers that net and resizes the path (+17.3 ps in the flow's
-  estimate); its detailed routing first stopped on a pin without an access
-  point (DRT-1231), now runs with access points computed again, and its
-  routed result has not been judged by sign-off.
+  estimate). Its detailed routing first stopped on a pin without an access
+  point (DRT-1231); with access points computed again it passed that pin
+  but rerouted nearly every net, and it had not finished when the session
+  stopped. Its routed result has not been judged by sign-off.
 - The RTL comparison of sign-off finds 568 of 16,842 registers whose next
   states differ from the RTL, all in the solver (its product, operand,
   subtract and reciprocal seed registers), with 5 RTL registers unpaired.
