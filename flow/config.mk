@@ -61,6 +61,14 @@ export MACRO_ROWS_HALO_X      = 2.16
 export MACRO_ROWS_HALO_Y      = 2.16
 export PDN_TCL                = flow/pdn.tcl
 
+# Frozen outline (specification, section on the outline): die bounding box,
+# inner corner of the notch and core inset, in um.
+export TVU_DIE_WIDTH          = 256.932
+export TVU_DIE_HEIGHT         = 160.650
+export TVU_NOTCH_X            = 154.170
+export TVU_NOTCH_Y            = 88.290
+export TVU_CORE_MARGIN        = 1.08
+
 # M9 supply straps, read by the grid and by the bank placement: the first
 # strap's centre at the offset from the core's west edge, the other net's
 # half a pitch further.

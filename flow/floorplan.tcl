@@ -1,5 +1,5 @@
 # ===========================================================================
-# floorplan.tcl : L-shaped outline sized from the synthesized area
+# floorplan.tcl : frozen L-shaped outline and its utilization
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
@@ -7,7 +7,7 @@
 # ---------------------------------------------------------------------------
 
 # Cells that drive only constants go first (constants.tcl), and the flow's
-# dead-logic sweep follows this hook; the outline is sized without them.
+# dead-logic sweep follows this hook.
 source [file join [file dirname [info script]] constants.tcl]
 eliminate_dead_logic
 
@@ -34,39 +34,15 @@ foreach inst [$block getInsts] {
 # Outline
 # ---------------------------------------------------------------------------
 
-# Cells and macros fill 47% of the core L. The die is a 1.6:1 box whose
-# northeast corner is cut away, 40% of its width by 45% of its height.
-set utilization 0.47
-set aspect 1.6
-set notch_width_share 0.40
-set notch_height_share 0.45
-set margin 1.08
-set site_width 0.054
-set row_height 0.27
-
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# The core is the die L inset by the margin, so its area is the inset box
-# less the notch. Solve for the die width by bisection.
-set low 10.0
-set high 5000.0
-while {$high - $low > 0.001} {
-    set width [expr {($low + $high) / 2}]
-    set height [expr {$width / $aspect}]
-    set core [expr {($width - 2 * $margin) * ($height - 2 * $margin) \
-        - $notch_width_share * $width * $notch_height_share * $height}]
-    if {$core < $l_area} {
-        set low $width
-    } else {
-        set high $width
-    }
-}
-
-# Snap every vertex to the site and row grid, rounding outward.
-set die_width [expr {ceil($high / $site_width) * $site_width}]
-set die_height [expr {ceil($high / $aspect / $row_height) * $row_height}]
-set notch_x [expr {round($die_width * (1 - $notch_width_share) / $site_width) * $site_width}]
-set notch_y [expr {round($die_height * (1 - $notch_height_share) / $row_height) * $row_height}]
+# The outline is frozen with the RTL (TVU_DIE_* and TVU_NOTCH_* in
+# config.mk): the L of the synthesized frozen netlist at 47% of the core,
+# 1.6:1, with the notch 40% of its width by 45% of its height. Later
+# changes to synthesis or repair move the utilization, not the die.
+set die_width $::env(TVU_DIE_WIDTH)
+set die_height $::env(TVU_DIE_HEIGHT)
+set notch_x $::env(TVU_NOTCH_X)
+set notch_y $::env(TVU_NOTCH_Y)
+set margin $::env(TVU_CORE_MARGIN)
 
 set ::env(DIE_AREA) [list \
     0 0 \

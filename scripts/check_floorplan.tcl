@@ -30,7 +30,11 @@ proc item {name pass text} {
 # ---------------------------------------------------------------------------
 
 set settings [dict create]
-set config [open flow/config.mk]
+if {[info exists ::env(FLOORPLAN_CONFIG)]} {
+    set config [open $::env(FLOORPLAN_CONFIG)]
+} else {
+    set config [open flow/config.mk]
+}
 foreach line [split [read $config] "\n"] {
     if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
         dict set settings $key $value
@@ -69,6 +73,38 @@ item outline_ratio [expr {abs($ratio / 1.6 - 1) <= 0.02}] \
 item outline_notch [expr {abs($notch_width / $width - 0.40) <= 0.01 && abs($notch_height / $height - 0.45) <= 0.01}] \
     [format "notch %.3f x %.3f um, %.1f%% x %.1f%% (40%% x 45%%)" \
         $notch_width $notch_height [expr {100 * $notch_width / $width}] [expr {100 * $notch_height / $height}]]
+
+# Every vertex of the die and of the core must be the frozen one.
+set frozen_width [dict get $settings TVU_DIE_WIDTH]
+set frozen_height [dict get $settings TVU_DIE_HEIGHT]
+set frozen_x [dict get $settings TVU_NOTCH_X]
+set frozen_y [dict get $settings TVU_NOTCH_Y]
+set frozen_margin [dict get $settings TVU_CORE_MARGIN]
+# The die's vertices and the core's box must be the frozen ones. The rows
+# give the core's inner corner, which notch_empty checks.
+set frozen_width [dict get $settings TVU_DIE_WIDTH]
+set frozen_height [dict get $settings TVU_DIE_HEIGHT]
+set frozen_x [dict get $settings TVU_NOTCH_X]
+set frozen_y [dict get $settings TVU_NOTCH_Y]
+set frozen_margin [dict get $settings TVU_CORE_MARGIN]
+set die_vertices {}
+for {set i 0} {$i < $vertices} {incr i} {
+    set point [$points get $i]
+    lappend die_vertices [format "%.3f,%.3f" [expr {double([$point getX]) / $dbu}] [expr {double([$point getY]) / $dbu}]]
+}
+set die_vertices [lsort -unique $die_vertices]
+set expected {}
+foreach {x y} [list 0 0 $frozen_width 0 $frozen_width $frozen_y $frozen_x $frozen_y $frozen_x $frozen_height 0 $frozen_height] {
+    lappend expected [format "%.3f,%.3f" $x $y]
+}
+set expected [lsort -unique $expected]
+set core_box [$block getCoreArea]
+set core_text [format "%.3f,%.3f %.3f,%.3f" [expr {double([$core_box xMin]) / $dbu}] [expr {double([$core_box yMin]) / $dbu}] \
+    [expr {double([$core_box xMax]) / $dbu}] [expr {double([$core_box yMax]) / $dbu}]]
+set core_expected [format "%.3f,%.3f %.3f,%.3f" $frozen_margin $frozen_margin \
+    [expr {$frozen_width - $frozen_margin}] [expr {$frozen_height - $frozen_margin}]]
+item outline_frozen [expr {$die_vertices eq $expected && $core_text eq $core_expected}] \
+    "die vertices {$die_vertices}, core box $core_text; frozen {$expected}, $core_expected"
 
 # ---------------------------------------------------------------------------
 # Utilization over the core L

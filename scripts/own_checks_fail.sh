@@ -69,6 +69,20 @@ else
 fi
 
 # ---------------------------------------------------------------------------
+# Floorplan: frozen inner corner one site east of the database's
+# ---------------------------------------------------------------------------
+
+sed -E 's/^(export TVU_NOTCH_X +=) .*/\1 154.224/' flow/config.mk > "$work/config_moved_notch.mk"
+if grep -q -E '^export TVU_NOTCH_X += 154.224$' "$work/config_moved_notch.mk"; then
+    FLOORPLAN_CONFIG=$work/config_moved_notch.mk FLOORPLAN_DB=$results/2_floorplan.odb \
+        openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > "$work/check_outline.log" 2>&1
+    verdict check_floorplan_outline $? '^FAIL +outline_frozen' "$work/check_outline.log"
+else
+    echo "TVU_NOTCH_X not found in flow/config.mk" > "$work/config_moved_notch.log"
+    no_input check_floorplan_outline "$work/config_moved_notch.log"
+fi
+
+# ---------------------------------------------------------------------------
 # SLVT share: every second logic cell swapped to its SLVT twin
 # ---------------------------------------------------------------------------
 

@@ -86,3 +86,11 @@ max    = 80
 [[goal]]
 figure = "bench_window_cycles"
 max    = 21250
+
+# ---------------------------------------------------------------- outline
+
+# the L's bounding box frozen with the RTL: 256.932 x 160.650 um, the notch
+# 102.762 x 72.360 um (die_area_um2 counts the bounding box)
+[[goal]]
+figure = "die_area_um2"
+max    = 41280
