@@ -79,7 +79,9 @@ export TVU_STRAP_OFFSET       = 2.0
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 
-export HOLD_SLACK_MARGIN      = 10
+# Routed and extracted, hold at FF came out about 5 ps below the flow's
+# estimate at global routing, so repair aims 8 ps above the limit.
+export HOLD_SLACK_MARGIN      = 8
 export SETUP_SLACK_MARGIN     = 0
 
 # ---------------------------------------------------------------------------

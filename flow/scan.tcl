@@ -112,7 +112,10 @@ foreach inst $flops {
     }
 }
 
-# Each unit is sorted along a serpentine of horizontal bands.
+# Each unit is sorted along a serpentine of horizontal bands, within the
+# flops of its clock net. A chain that wanders between a gated and a free
+# branch of the tree meets their skew at every step, which hold repair then
+# pays in buffers (8,567 on scan inputs in run 005).
 set band [expr {10 * [$block getDbUnitsPerMicron]}]
 set units [dict create clk {} pclk {}]
 foreach inst $flops {
@@ -132,15 +135,42 @@ foreach inst $flops {
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
-    dict lappend units $domain [list $row $key $unit]
+    set clock_net [[[$inst findITerm CLK] getNet] getName]
+    dict lappend units $domain [list $row $key $unit $clock_net $x $y]
 }
 
 # Splits the units of a domain into the given number of chains of about
 # equal length.
-proc split_chains {units count} {
+proc split_chains {units count band} {
+    # clock nets in the serpentine order of their flops' centroids
+    set sums [dict create]
+    foreach entry $units {
+        lassign $entry row key unit clock_net x y
+        if {![dict exists $sums $clock_net]} {
+            dict set sums $clock_net {0 0 0}
+        }
+        lassign [dict get $sums $clock_net] count_x sum_x sum_y
+        dict set sums $clock_net [list [expr {$count_x + 1}] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+    }
+    set net_keys {}
+    dict for {clock_net sum} $sums {
+        lassign $sum flops sum_x sum_y
+        set row [expr {round($sum_y / $flops) / $band}]
+        set x [expr {round($sum_x / $flops)}]
+        lappend net_keys [list $clock_net $row [expr {$row % 2 ? -$x : $x}]]
+    }
+    set rank [dict create]
+    foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $net_keys]] {
+        dict set rank [lindex $entry 0] [dict size $rank]
+    }
+    set ranked {}
+    foreach entry $units {
+        lappend ranked [linsert $entry 0 [dict get $rank [lindex $entry 3]]]
+    }
+
     set ordered {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $units]] {
-        lappend ordered [lindex $entry 2]
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $ranked]]] {
+        lappend ordered [lindex $entry 3]
     }
     set total 0
     foreach unit $ordered {
@@ -163,8 +193,8 @@ proc split_chains {units count} {
 }
 
 set chains [concat \
-    [split_chains [dict get $units clk] $chains_in_clk] \
-    [split_chains [dict get $units pclk] 1]]
+    [split_chains [dict get $units clk] $chains_in_clk $band] \
+    [split_chains [dict get $units pclk] 1 $band]]
 
 # ---------------------------------------------------------------------------
 # Stitching

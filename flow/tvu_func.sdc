@@ -50,6 +50,15 @@ if {![info exists ::tvu_no_driving_cell]} {
 }
 
 # ---------------------------------------------------------------------------
+# Fanout
+# ---------------------------------------------------------------------------
+
+# Placement estimates a wide net whose loads cluster as short, and repair
+# then never sees the slew that routing gives it (the reciprocal's seed
+# index, 142 loads). The limit has every such net buffered before routing.
+set_max_fanout 32 [current_design]
+
+# ---------------------------------------------------------------------------
 # On-chip variation
 # ---------------------------------------------------------------------------
 
