@@ -1,5 +1,5 @@
 # ===========================================================================
-# eco.tcl : slew and setup repair on the routed database
+# eco.tcl : bounded timing and slew repair on the routed database
 # ===========================================================================
 
 # Run through the flow's 'run' target in the variant of the result, with
@@ -35,7 +35,25 @@ set block [ord::get_db_block]
 puts "eco: before repair"
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
-report_check_types -max_slew -max_capacitance -violators
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ---------------------------------------------------------------------------
+# Nothing to repair
+# ---------------------------------------------------------------------------
+
+set misses [dict create \
+    setup [sta::endpoint_violation_count max] \
+    hold [sta::endpoint_violation_count min] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+puts "eco: misses $misses"
+if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
+    puts "eco: nothing to repair; 0 cells added, 0 resized, 0 moved, 0 removed, 0 nets rerouted"
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+    return
+}
 
 # ---------------------------------------------------------------------------
 # What the repair may change
@@ -67,6 +85,34 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set before_nets [$net getName] [net_key $net]
 }
+
+# The clock nets and the scan enable tree are not the repair's to change.
+# Nets of a tree from a port through buffers, inverters and clock gates.
+proc tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|ICG)} $master]} continue
+        if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets {*}[tree_nets [$output getNet]]
+            }
+        }
+    }
+    return $nets
+}
+set untouched {}
+foreach port {scan_en clk pclk} {
+    lappend untouched {*}[tree_nets [[$block findBTerm $port] getNet]]
+}
+set untouched [lsort -unique $untouched]
+foreach net $untouched {
+    $net setDoNotTouch 1
+}
+puts "eco: [llength $untouched] clock and scan enable nets left as routed"
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -144,7 +190,7 @@ set changed [dict create]
 foreach inst [dict values $near] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
+        if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
             dict set changed [$net getName] 1
         }
     }
@@ -172,10 +218,8 @@ puts "eco: [dict size $changed] nets changed, $destroyed routed wires removed"
 # Routing of the changed nets
 # ---------------------------------------------------------------------------
 
-# The router keeps the access points of the first routing, and some pins of
-# unchanged cells on rerouted nets had none (DRT-1231): they are computed
-# again for every pin, as before global routing.
-pin_access
+# The router keeps the access points of the first routing. Computing them
+# again for every pin made it reroute nearly every net.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 # DRT-1231 names only the first pin without an access point and stops. The
 # nets of that pin's cell lose their wires too, and the router runs again,
@@ -206,6 +250,38 @@ for {set attempt 1} {1} {incr attempt} {
 }
 if {![design_is_routed]} {
     error "eco: nets left unrouted"
+}
+
+# ---------------------------------------------------------------------------
+# What changed
+# ---------------------------------------------------------------------------
+
+set added 0
+set resized 0
+set moved_count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $before_insts $name] master
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[dict get $before_insts $name] ne [instance_key $inst]} {
+        incr moved_count
+    }
+}
+set removed 0
+foreach name [dict keys $before_insts] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+puts "eco: $added cells added, $resized resized, $moved_count moved, $removed removed, [dict size $changed] nets rerouted"
+
+foreach net $untouched {
+    $net setDoNotTouch 0
 }
 
 filler_placement $::env(FILL_CELLS)
