@@ -228,10 +228,15 @@ NETLIST_DB ?= $(RESULTS)/3_3_place_gp.odb
 check-latency:
 	NETLIST_DB=$(NETLIST_DB) openroad -no_init -no_splash -exit scripts/check_latency.tcl
 
+# The specification's per-lane table (doc/lane_table.rst) is generated here
+# and names RUN_NAME as its source.
+RUN_NAME ?= the run of commit $(shell git rev-parse --short HEAD 2>/dev/null)
 lane-table:
 	openroad -python -no_splash scripts/lane_lengths.py $(FINAL)/6_final.odb build/lane_lengths.txt
 	ROUTED_DB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef LENGTHS=build/lane_lengths.txt \
 		TABLE=build/lane_table.txt openroad -no_init -no_splash -exit scripts/lane_table.tcl
+	NETLIST_DB=$(FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/check_latency.tcl > build/lane_latency.log
+	python3 scripts/lane_table_rst.py build/lane_table.txt build/lane_latency.log "$(RUN_NAME)" doc/lane_table.rst
 
 # ---------------------------------------------------------------------------
 # Sign-off: every stage from a clean checkout, the views, the sign-off run
@@ -262,13 +267,28 @@ own-checks:
 	exit $$status
 
 # ---------------------------------------------------------------------------
-# Layout picture of the README (generated, committed)
+# Layout and placement pictures (generated, committed)
 # ---------------------------------------------------------------------------
 
-.PHONY: picture
+.PHONY: picture placement-picture
 
 picture:
 	$${PYTHON_EXE:-python3} scripts/picture.py $(FINAL)/6_final.gds doc/images/routed.png
+
+placement-picture:
+	openroad -python -no_splash scripts/placement_picture.py $(RESULTS)/3_place.odb doc/images/placed.png
+
+# ---------------------------------------------------------------------------
+# Hold repair buffers by path class, after the tree and in the final layout
+# ---------------------------------------------------------------------------
+
+.PHONY: hold-buffers
+
+hold-buffers:
+	for database in $(RESULTS)/4_cts.odb $(FINAL)/6_final.odb; do \
+		echo "$$database"; \
+		HOLD_DB=$$database openroad -no_init -no_splash -exit scripts/hold_buffers.tcl | grep '^hold_buffers' || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------
 # The project's own checks, each run once on a bad input
