@@ -35,8 +35,7 @@
     "plusargs": [
       "+test=workload +timing",
       "+test=splits +timing",
-      "+test=limits +timing",
-      "+test=tags +timing",
+      "+test=cases +cases=limits,tags +timing",
       "+test=backpressure +case=splits3 +seed=2",
       "+test=core_reset +case=small +second_case=splits1 +seed=3",
       "+test=apb_reset +case=splits3 +seed=4",
@@ -44,7 +43,8 @@
       "+test=registers +seed=6",
       "+test=random +case=small +seed=7",
       "+test=random +case=tags +seed=8",
-      "+test=random +case=reuse +seed=9"
+      "+test=random +case=reuse +seed=9",
+      "+test=pose_reset +case=pose_reset +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

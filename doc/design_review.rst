@@ -32,16 +32,25 @@ table.
 2  serious  A track lives longer than two intervals, so a  Tracks on a 72-cycle grid, up to five in       Bench runs ``test=workload`` and
             four-entry FIFO with two entries per track     flight, rows kept for four, terms recomputed   ``test=backpressure``.
             admits two tracks and the interval exceeds 80. in pass two, a 16-entry record FIFO.
-3  serious  Gate products of 18-bit rows with the 24-bit   The point is scaled by a shared power of two   Bench run ``test=limits``; lane unit bench over
-            point need two multiplier passes.              to 18 bits, the homogeneous term alike.        k = 0 to 6 and the threshold boundary.
+3  serious  Gate products of 18-bit rows with the 24-bit   The point is scaled by a shared power of two   Bench run ``test=cases`` on case ``limits``; lane
+            point need two multiplier passes.              to 18 bits, the homogeneous term alike.        unit bench over k = 0 to 6 and the threshold
+                                                                                                          boundary.
 4  serious  A split track needs a third solve, which the   Every track reserves three solver issues, so   Bench run ``test=splits`` (splits in every slot).
             static schedule cannot absorb.                 both segments solve together.
-5  serious  A LEF with the notch obstructed blocks the     Bounding-box size, an OVERLAP obstruction      Own LEF check. Not yet run: no LEF is built.
-            tracker's cells and its routes to ``obs_``.    shaped as the L, no obstruction in the notch.
+5  serious  A LEF with the notch obstructed blocks the     Bounding-box size, an OVERLAP obstruction      ``make check-lef`` (``scripts/check_lef.py``) on
+            tracker's cells and its routes to ``obs_``.    shaped as the L, no obstruction in the notch.  the LEF that ``make views`` writes. It passes
+                                                                                                          when the ``OVERLAP`` obstruction is an L whose
+                                                                                                          bounding box is the ``SIZE``, notched at the
+                                                                                                          northeast corner by 40% of the width and 45% of
+                                                                                                          the height within one point, when no
+                                                                                                          obstruction on any layer and no pin shape lies
+                                                                                                          in the notch, and when every ``obs_`` pin (at
+                                                                                                          least 50) has a shape on one of the notch's two
+                                                                                                          inner edges. Passed in run 005.
 6  serious  A configuration acknowledge held to a window   The core takes each transfer at once into a    Bench run ``test=resets`` (each reset alone,
             start can stall APB forever, and a reset of    shadow, the APB side sends its register set    writes racing each reset).
             one side leaves the two copies apart.          over and over, no window without a copy.
-7  serious  Pairing by arrival order pairs every later     Frame tags on frame ends and pose beats, and   Bench run ``test=tags``.
+7  serious  Pairing by arrival order pairs every later     Frame tags on frame ends and pose beats, and   Bench run ``test=cases`` on case ``tags``.
             frame with the wrong pose after a lost pose.   pairing by tag with the older item dropped.
 8  serious  A registered ready stays high in the cycle in  Ready and valid outputs are gated low in each  Bench assertion in every run; four-state reset
             which the synchronized reset acts, and a beat  cycle of the synchronized reset. A beat after  simulation (``make reset-sim``).
@@ -62,11 +71,13 @@ The cases of the second reading are given in the following table.
 == ======== ============================================== ============================================== =================================================
 #  Severity Failing case                                   Fix                                            Covered by
 == ======== ============================================== ============================================== =================================================
-13 serious  After ``rst_n`` alone between a frame end and  When a frame and a pose wait with different    Bench run ``test=tags``; model case ``tags``.
-            its pose, the pose waits for a frame that      tags, the older one by modulo-16 distance is
-            will not come and replaces every later frame.  dropped and only its link reopens.
-14 serious  A track with fewer than three usable           Stored flags only leave observations out of    Model case ``limits``; bench run ``test=limits``.
-            observations is flagged as outlier in every    pass one. Flags are written only for a track
+13 serious  After ``rst_n`` alone between a frame end and  When a frame and a pose wait with different    Bench run ``test=pose_reset`` (the late pose
+            its pose, the pose waits for a frame that      tags, the older one by modulo-16 distance is   dropped against the next frame, then paired
+            will not come and replaces every later frame.  dropped and only its link reopens.             with the lost frame sent again); bench run
+                                                                                                          ``test=cases`` on case ``tags``; model case
+                                                                                                          ``tags``.
+14 serious  A track with fewer than three usable           Stored flags only leave observations out of    Model case ``limits``; bench run ``test=cases``
+            observations is flagged as outlier in every    pass one. Flags are written only for a track   on case ``limits``.
             window and never recovers.                     that keeps a segment, else left unchanged.
 15 moderate A track ID reused by the tracker within the    The interface specification restricts reuse    Bench run ``test=random`` on case ``reuse``:
             window is solved with the old feature.         to IDs unseen for ``LANES`` windows.           gaps of 0 to 3 frames and of exactly ``LANES``.

@@ -575,6 +575,37 @@ def case_limits():
     return case
 
 
+def cases_pose_reset():
+    # One scene cut into the parts between two rst_n pulses, each pulse after a
+    # frame end is accepted and before its pose is sent. After the first pulse
+    # the source goes on with the next frame, so the late pose is dropped
+    # against it (d = 15). After the second it sends the lost frame again, so
+    # the pose pairs with it. Every part starts from clear banks.
+    rng = random.Random(701)
+    poses = [trajectory_pose(t, 0.9) for t in range(10)]
+    tracks = {}
+    for index in range(64):
+        pattern = ''.join(rng.choice('iiiiiio.') for _ in poses)
+        tracks[index * 4 + 1] = scene_observations(rng, poses, pattern)
+    frames = [[(track, uv[0], uv[1]) for track, observations in sorted(tracks.items())
+               for uv in [observations[index]] if uv] for index in range(len(poses))]
+
+    parts = [
+        ((0, 1, 2, 3), (0, 1, 2), 'frames 0 to 3 and poses 0 to 2, frame 3 waits at rst_n'),
+        ((4, 5, 6, 7), (3, 4, 5, 6), 'pose 3 dropped against frame 4, frame 7 waits at rst_n'),
+        ((7, 8, 9), (7, 8, 9), 'frame 7 sent again and paired with pose 7, then frames 8 and 9'),
+    ]
+    cases = []
+    for number, (frame_list, pose_list, note) in enumerate(parts, 1):
+        case = Case('pose_reset%d' % number, note=note)
+        for index in frame_list:
+            case.add_frame(frames[index], index)
+        for index in pose_list:
+            case.add_pose(poses[index], index)
+        cases.append(case)
+    return cases
+
+
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
@@ -591,6 +622,7 @@ def main():
         case_reuse,
     ]
     summaries = [build(builder()) for builder in builders]
+    summaries += [build(case) for case in cases_pose_reset()]
 
     with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), 'cases.txt'), 'w') as handle:
         handle.write('# ' + '=' * 75 + '\n')

@@ -1150,6 +1150,54 @@ module tvu_tb;
     finish_case(case_name);
   endtask
 
+  // rst_n between a frame end and its pose, twice. The case is cut into three parts at
+  // the pulses. After the first pulse the source goes on with the next frame and the
+  // late pose, which is dropped against it. After the second it sends the lost frame
+  // again, which the late pose pairs with.
+  task automatic test_pose_reset();
+    string part;
+    logic [31:0] status;
+    logic [31:0] counts;
+    int polls;
+    int waited;
+
+    part = {case_name, "1"};
+    run_case_start(part);
+    finish_case(part);
+    for (int number = 2; number <= 3; number++) begin
+      if (pose_next != pose_total || !expect_frame_waiting)
+        fail($sformatf("case %s: no frame left waiting for its pose at rst_n", part));
+      stop_streams();
+      pulse_core_reset(pick(random_flow, 4, 24));
+
+      // the waiting frame and the counters are gone, the copy comes back
+      polls = 0;
+      status = 0;
+      counts = 32'hFFFF_FFFF;
+      while ((status !== 32'h0000_0001 || counts !== 32'd0) && polls < 40) begin
+        apb_read(ADDR_STATUS, status, 1'b0);
+        apb_read(ADDR_COUNTS, counts, 1'b0);
+        polls = polls + 1;
+      end
+      if (status !== 32'h0000_0001 || counts !== 32'd0)
+        fail($sformatf("after rst_n with a frame waiting: STATUS %08h COUNTS %08h, expected 00000001 and 0", status, counts));
+
+      part = $sformatf("%s%0d", case_name, number);
+      load_case(part);
+      start_streams(pick(random_flow, 0, 30), pick(random_flow, 0, 30), SINK_ALWAYS);
+      waited = 0;
+      while ((obs_next == 0 || pose_next == 0) && waited < QUIET_CYCLES + 1000) begin
+        wait_cycles(1);
+        waited = waited + 1;
+      end
+      if (obs_next == 0)
+        fail($sformatf("case %s: no observation beat taken %0d cycles after rst_n", part, waited));
+      if (pose_next == 0)
+        fail($sformatf("case %s: no pose beat taken %0d cycles after rst_n", part, waited));
+      finish_case(part);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Register map and counters
   // ---------------------------------------------------------------------------
@@ -1356,6 +1404,55 @@ module tvu_tb;
     apb_expect(ADDR_STATUS, {value[31:4], 4'b0001}, "STATUS after the empty window");
     if (record_next != 0)
       fail($sformatf("%0d records from empty frames", record_next));
+
+    // Both resets, rst_n released first, and a frame and a pose with one tag sent while
+    // presetn is still low. The core loads its status in the cycle that it takes its
+    // copy, so the first status after presetn still shows both waiting and no copy, and
+    // only a later one shows the window.
+    stop_streams();
+    clear_streams();
+    for (int i = 0; i < 4; i++)
+      add_observation(step_random(random_flow), step_random(random_flow), step_random(random_flow));
+    add_frame_end(4'd9);
+    add_pose(4'd9);
+    @(negedge pclk);
+    #(pick(random_flow, 100, 4500) * 0.001);
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    pulse_core_reset(pick(random_flow, 4, 24));
+    wait_cycles(QUIET_CYCLES + 8);
+    start_streams(0, 0, SINK_ALWAYS);
+    wait_streams_idle();
+    @(negedge pclk);
+    #(pick(random_flow, 100, 4500) * 0.001);
+    presetn = 1'b1;
+
+    polls = 0;
+    status = 0;
+    while (status === 32'd0 && polls < 20) begin
+      apb_read(ADDR_STATUS, status, 1'b0);
+      polls = polls + 1;
+    end
+    if (status !== 32'h0000_000C)
+      fail($sformatf("first STATUS after presetn %08h, expected 0000000C (frame and pose waiting, no copy yet)", status));
+    while (status === 32'h0000_000C && polls < 40) begin
+      apb_read(ADDR_STATUS, status, 1'b0);
+      polls = polls + 1;
+    end
+    if (status !== 32'h0000_0003)
+      fail($sformatf("STATUS %08h after the first handshake, expected 00000003 (window running)", status));
+
+    expect_windows = 1;
+    polls = 0;
+    value = 0;
+    while (value[15:0] !== 16'd1 && polls < 40) begin
+      wait_cycles(1024);
+      apb_read(ADDR_COUNTS, value, 1'b0);
+      polls = polls + 1;
+    end
+    wait_cycles(400);
+    apb_expect(ADDR_COUNTS, 32'h0000_0001, "COUNTS after the window that presetn held back");
+    apb_expect(ADDR_STATUS, 32'h0000_0001, "STATUS after the window that presetn held back");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1507,6 +1604,7 @@ module tvu_tb;
       "apb_reset":    test_apb_reset();
       "resets":       test_resets();
       "registers":    test_registers();
+      "pose_reset":   test_pose_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
