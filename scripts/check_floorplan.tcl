@@ -411,8 +411,35 @@ proc clock_port {iterm} {
     }
 }
 
+# True if the net reaches a scan input or a scan output port through
+# buffers alone.
+proc scan_bound {net depth} {
+    if {$net eq "NULL" || $depth > 8} {
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+            return 1
+        }
+        if {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]
+            && [scan_bound [[$inst findITerm Y] getNet] [expr {$depth + 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Follows a chain from its scan_in port, through buffers, to the port it
-# reaches. Returns the port and the list of flops.
+# reaches. Returns the port and the list of flops. A stage's output may also
+# feed functional buffers, so only a buffer that leads on to a scan input or
+# a scan output is followed.
 proc trace_chain {block index} {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set flops {}
@@ -431,7 +458,8 @@ proc trace_chain {block index} {
                 set next [[$inst findITerm QN] getNet]
                 break
             }
-            if {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+            if {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]
+                && [scan_bound [[$inst findITerm Y] getNet] 0]} {
                 set next [[$inst findITerm Y] getNet]
             }
         }
