@@ -165,6 +165,32 @@ views:
 check-lef:
 	python3 scripts/check_lef.py $(VIEWS)/tvu.lef
 
+# The Liberty models against the block's own port timing, one corner a
+# session, at 4 and 16 fF on the outputs.
+VIEW_CHECK_DB   ?= $(FINAL)/6_final.odb
+VIEW_CHECK_SPEF ?= $(FINAL)/6_final.spef
+
+.PHONY: check-views check-views-fault
+
+check-views:
+	test -f $(VIEWS)/tvu_SS.lib -a -f $(VIEWS)/tvu_FF.lib
+	status=0; \
+	for corner in SS FF; do \
+		CHECK_DB=$(VIEW_CHECK_DB) CHECK_SPEF=$(VIEW_CHECK_SPEF) CHECK_CORNER=$$corner \
+		CHECK_VIEWS=$(VIEWS) CHECK_OUT=$(VIEWS) \
+		openroad -no_init -no_splash -exit scripts/check_views.tcl > $(VIEWS)/check_views_$$corner.log 2>&1 || status=1; \
+		grep -v '^#' $(VIEWS)/check_views_$$corner.txt || status=1; \
+	done; \
+	exit $$status
+
+# A copy of the SS model with one setup arc moved, one hold arc removed and
+# one output table moved, which the check must fail.
+check-views-fault:
+	CHECK_DB=$(VIEW_CHECK_DB) CHECK_SPEF=$(VIEW_CHECK_SPEF) CHECK_CORNER=SS CHECK_VIEWS=$(VIEWS) \
+		CHECK_OUT=$(VIEWS)/fault CHECK_FAULT=1 CHECK_LOADS=4 CHECK_GROUPS="obs_in trk_in trk_out" \
+		openroad -no_init -no_splash -exit scripts/check_views.tcl > $(VIEWS)/check_views_fault.log 2>&1; \
+		test $$? -eq 1 && grep -E 'miss|missing' $(VIEWS)/fault/check_views_SS.txt | head -3
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------

@@ -7,12 +7,21 @@ OpenROAD writes the abstract with obstructions over the whole bounding box.
 The block's LEF view keeps the bounding box as its SIZE, clips every
 obstruction to the L read from the DEF's DIEAREA, and adds the L as an
 obstruction on the OVERLAP layer, so that the notch stays free for the
-tracker's cells and routes (specification, section on the floorplan). Pins
-are copied unchanged. Stops with an error on anything it cannot read.
+tracker's cells and routes (specification, section on the floorplan).
+
+The chip's grid reaches the supply pins from above. The obstruction on the
+supply pins' layer is cut back from every supply pin shape by the layer's
+wide-metal spacing, and layers above the pins that hold no shape of the
+block are left unobstructed. Pins are copied unchanged. Stops with an error
+on anything it cannot read.
 """
 
 import re
 import sys
+
+# M9 spacing of the ASAP7 technology LEF for shapes wider than 1 um with a
+# parallel run over 1.8 um, the case of the 1.6 um straps
+SUPPLY_CLEARANCE = 1.0  # um
 
 
 def die_polygon(def_path):
@@ -63,6 +72,54 @@ def clip(rect, boxes):
     return found
 
 
+def subtract(rects, holes):
+    """Pieces of the rectangles that no hole covers."""
+    pieces = list(rects)
+    for hx0, hy0, hx1, hy1 in holes:
+        kept = []
+        for x0, y0, x1, y1 in pieces:
+            if hx0 >= x1 or hx1 <= x0 or hy0 >= y1 or hy1 <= y0:
+                kept.append((x0, y0, x1, y1))
+                continue
+            inner_x0, inner_x1 = max(x0, hx0), min(x1, hx1)
+            for piece in ((x0, y0, inner_x0, y1), (inner_x1, y0, x1, y1),
+                          (inner_x0, y0, inner_x1, hy0), (inner_x0, hy1, inner_x1, y1)):
+                if piece[2] > piece[0] and piece[3] > piece[1]:
+                    kept.append(piece)
+        pieces = kept
+    return pieces
+
+
+def supply_shapes(lines):
+    """Supply pin rectangles of the abstract, by layer."""
+    shapes = {}
+    text = "".join(lines)
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+        if not re.search(r"USE\s+(POWER|GROUND)\s*;", body):
+            continue
+        layer = None
+        for line in body.splitlines():
+            match = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+            if match:
+                layer = match.group(1)
+                continue
+            match = re.match(r"\s*RECT\s+(?:MASK\s+\d+\s+)?(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+            if match:
+                if layer is None:
+                    raise SystemExit(f"shape_lef: pin {name} has a RECT before its LAYER")
+                shapes.setdefault(layer, []).append(tuple(float(value) for value in match.groups()))
+    return shapes
+
+
+def wired_text(def_path):
+    """The DEF's VIAS, SPECIALNETS and NETS sections, where its layers are used."""
+    text = open(def_path).read()
+    sections = re.findall(r"^(?:VIAS|SPECIALNETS|NETS)\s+\d+\s*;.*?^END\s+(?:VIAS|SPECIALNETS|NETS)", text, re.S | re.M)
+    if not sections:
+        raise SystemExit(f"shape_lef: no VIAS, SPECIALNETS or NETS in {def_path}")
+    return "\n".join(sections)
+
+
 def rect_line(rect):
     return "      RECT %.3f %.3f %.3f %.3f ;\n" % rect
 
@@ -73,6 +130,34 @@ def main():
     abstract, def_path, out = sys.argv[1:]
     lines = open(abstract).read().splitlines(keepends=True)
     outline = l_rectangles(die_polygon(def_path))
+
+    # supply pin cut-outs
+    supplies = supply_shapes(lines)
+    if not supplies:
+        raise SystemExit(f"shape_lef: {abstract} has no supply pins")
+    holes = {layer: [(x0 - SUPPLY_CLEARANCE, y0 - SUPPLY_CLEARANCE, x1 + SUPPLY_CLEARANCE, y1 + SUPPLY_CLEARANCE)
+                     for x0, y0, x1, y1 in rects] for layer, rects in supplies.items()}
+
+    # Layers above the supply pins are freed only where the DEF has no wire,
+    # via or via name on them, so a layer the block does use stays obstructed.
+    obs_layers = []
+    in_obs = False
+    for line in lines:
+        if line.strip() == "OBS":
+            in_obs = True
+        elif in_obs and line.strip() == "END":
+            break
+        elif in_obs:
+            match = re.match(r"LAYER\s+(\S+)\s*;", line.strip())
+            if match:
+                obs_layers.append(match.group(1))
+    top = max(obs_layers.index(layer) for layer in supplies if layer in obs_layers) if any(
+        layer in obs_layers for layer in supplies) else None
+    if top is None:
+        raise SystemExit(f"shape_lef: no obstruction on the supply pins' layers {sorted(supplies)}")
+    wired = wired_text(def_path)
+    freed = [layer for layer in obs_layers[top + 1:] if layer != "OVERLAP"
+             and not re.search(rf"\b\w*{re.escape(layer)}\b", wired)]
 
     result = []
     in_obs = False
@@ -95,12 +180,18 @@ def main():
             match = re.match(r"LAYER\s+(\S+)\s*;", stripped)
             if match:
                 layer = match.group(1)
-                result.append(line)
+                if layer not in freed:
+                    result.append(line)
                 continue
             match = re.match(r"RECT\s+(?:MASK\s+\d+\s+)?(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", stripped)
             if match:
+                if layer in freed:
+                    continue
                 rect = tuple(float(value) for value in match.groups())
-                result.extend(rect_line(piece) for piece in clip(rect, outline))
+                pieces = clip(rect, outline)
+                if layer in holes:
+                    pieces = subtract(pieces, holes[layer])
+                result.extend(rect_line(piece) for piece in pieces)
                 continue
             raise SystemExit(f"shape_lef: unread line in OBS on layer {layer}: {stripped}")
         result.append(line)
@@ -108,7 +199,9 @@ def main():
     if not obs_seen:
         raise SystemExit(f"shape_lef: {abstract} has no OBS section")
     open(out, "w").write("".join(result))
-    print(f"shape_lef: wrote {out}, outline {outline}")
+    cut = sum(len(rects) for rects in supplies.values())
+    print(f"shape_lef: wrote {out}, outline {outline}, obstruction cut around {cut} supply pin shapes "
+          f"on {sorted(supplies)}, no obstruction on {freed}")
 
 
 if __name__ == "__main__":

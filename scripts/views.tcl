@@ -46,7 +46,6 @@ foreach lib $libs {
 }
 
 read_db $::env(VIEW_DB)
-read_spef $::env(VIEW_SPEF)
 
 # ---------------------------------------------------------------------------
 # Constraints
@@ -60,6 +59,19 @@ set ::tvu_no_driving_cell 1
 set ::clock_tree_built 1
 source flow/tvu_func.sdc
 set_propagated_clock [all_clocks]
+
+# The model is written without the derates and without the 4 fF of the
+# constraints on the outputs. The chip derates the model's arcs itself, and
+# a timer reading the model adds the output's own capacitance (its internal
+# net) to the chip's load, so a load left on here would count twice.
+unset_timing_derate
+set_load 0 [all_outputs]
+
+# The parasitics are read after the last set_load. The timer reduces each
+# net once, with the port load of that moment, and a later set_load does not
+# redo it (the SDC's own timing of the clock references would otherwise fix
+# the 4 fF into every output net).
+read_spef $::env(VIEW_SPEF)
 
 # ---------------------------------------------------------------------------
 # Views
