@@ -17,108 +17,100 @@ northeast corner cut away for the tracker's line buffers.
 
 The picture (`make picture`) shows M3 to M7 of the GDS of run 005: the seven
 banks stand as teeth on the north and south edges, and the notch at the
-northeast is empty.
+northeast is empty. The placement of run 005 by unit is in
+`doc/images/placed.png` (specification, section 8.4).
 
-**The block is not signed off.** The RTL is frozen, and run 005 rebuilt it
-from an empty build folder to a routed GDS and made the whole sign-off run.
-Its sign-off run ended SIGNOFF FAIL: setup at SS missed by 47.5 ps on 4
-endpoints and slew on 105 pins, all behind one net of the reciprocal's seed
-table, the RTL comparison found registers that differ in the solver, and
-ten checks that passed failed only on rows of run 004 left in the pending
-list. The ECO stage that repairs the seed-table net is written and has
-repaired it in the flow's estimate; its routed result has not been judged
-by sign-off yet. The open items stand in `signoff/pending`.
+**The block is not signed off.** Run 007 rebuilt it from a clean clone of
+commit 935a10e in one `make signoff` call, with the fixes that run 005
+called for: a fanout limit of 32 on every net, scan chains stitched within
+each clock net, a hold margin of 8 ps, the frozen outline as fixed
+vertices, and synthesis that keeps the solver's equal registers. Slew, the
+RTL comparison of the registers and setup at every corner now pass, and the
+hold buffers fell from 10,548 to 1,671. One hold endpoint at FF misses by
+2.75 ps (an SRAM data input of bank 3). The ECO stage repairs it with one
+buffer, but its incremental routing stops on pins without an access point
+(DRT-1231), so `make signoff` stopped at the ECO stage and the sign-off run
+was made by hand on the routed database without the ECO. The open items
+stand in `signoff/pending` and below.
 
 ## Targets and results
 
-The figures come from run 005. Its stages ran on the flow of commit
-01e5b86, its `make signoff` on commit 4295d51 with the view script of
-commit 6d96bff, and the checks run by hand afterwards with the scripts of
-commit 6d96bff.
-Runs are recorded in `runs/`.
+The figures come from run 007 unless a row names run 005. Run 007's stages
+ran from a clean clone of commit 935a10e; its sign-off run, views and own
+scripts ran on that build with the sign-off configuration and scripts of
+the commit that records it (the database without the ECO, see the run
+record). Run 005's figures come from commits 01e5b86 to 6d96bff. Runs are
+recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Track interval, sustained workload | at most 80 cycles | 72 cycles | sign-off bench, run 005 |
 | Window of 256 tracks | at most 21,250 cycles | 18,662 cycles | sign-off bench, run 005 |
-| Bench runs on the RTL | all pass | 16 of 16 items | sign-off bench, run 005 |
-| Line and branch coverage | at least 90% | 99.5% of lines, 98.0% of branches | sign-off coverage, run 005 |
-| Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 90.0%; 4 survivors listed below | sign-off mutants, run 005 |
-| Synthesized cells (limit 1.5 x 100,000) | at most 150,000 | 97,939 | sign-off size, run 005 |
-| Placed cells (planned about 50,000) | about 50,000 | 108,000 | sign-off placement, run 005 |
-| Utilization over the L | 47% at the floorplan | 47.0% at the floorplan, 49.8% placed | floorplan and `make check-floorplan`, run 005 |
-| Bounding box | 1.6:1 | 256.932 x 160.650 um, 1.5993:1 | `make check-floorplan`, run 005 |
-| Notch | 40% x 45% | 102.762 x 72.360 um, 40.0% x 45.0% | `make check-floorplan`, run 005 |
-| Die area, the L | frozen at RTL freeze | 33,840.3 um2 | floorplan, run 005 |
-| Global route overflow | 0 | 0 | global route, run 005 |
-| Router violations | 0 | 0 | detailed route, run 005 |
-| Setup at SS, routed, extracted | not negative | -47.5 ps on 4 of 33,320 endpoints (TNS -136.4 ps) | sign-off, run 005 |
-| Setup at TT and FF | not negative | +143.2 ps, +202.3 ps | sign-off, run 005 |
-| Hold at SS, TT, FF | not negative | +5.3, +9.7, +4.6 ps | sign-off, run 005 |
-| Slew | 0.32 ns | 105 pins over at SS (worst 0.362 ns), 201 at FF (worst 0.396 ns) | sign-off electrical, run 005 |
-| SLVT share of cells, routed | at most 28% | 0.6% of 108,000 | `make check-latency` on the final database, run 005 (32 items pass) |
-| Power grid, SRAM supplies, LVS | pass | pass | sign-off grid, macros, lvs, run 005 |
+| Bench runs on the RTL | all pass | 16 of 16 items | sign-off bench, run 007 |
+| Line and branch coverage | at least 90% | 3 of 3 items pass | sign-off coverage, run 007 |
+| Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 90.0% (run 005); 3 survivors change no output (below) | sign-off mutants, run 005 |
+| Synthesized cells (limit 1.5 x 100,000) | at most 150,000 | 98,307 | synthesis, run 007 |
+| Placed cells (planned about 50,000) | about 50,000 | 101,362 | `make check-latency` on the final database, run 007 |
+| Bounding box, notch | frozen | 256.932 x 160.650 um, notch 102.762 x 72.360 um, vertices as frozen | `make check-floorplan`, run 007 |
+| Utilization over the L | 47% at freeze | 46.2% at the floorplan, 49.9% placed | `make check-floorplan`, run 007 |
+| Global route overflow | 0 | 0 | global route, run 007 |
+| Router violations | 0 | 0 at the 17th iteration | detailed route, run 007 |
+| Setup, every mode and corner | not negative | met (sign-off slack, 34 of 36 items pass) | sign-off slack, run 007 |
+| Hold at SS, TT, FF | not negative | +2.6, +3.9, -2.75 ps (1 of 33,345 endpoints at FF, an SRAM data input) | sign-off slack, run 007 |
+| Slew, capacitance, fanout | within limits | 19 of 19 items pass | sign-off electrical, run 007 |
+| Hold buffers | fewest that hold needs | 1,671 (565 scan shift, 1,106 functional), against 10,548 in run 005 | `make hold-buffers`, run 007 |
+| RTL against the netlist | equal | 7 of 7 items pass | sign-off rtl, run 007 |
+| Netlist against the layout | equal | 6 of 6 items pass | sign-off equiv, run 007 |
+| Power grid, SRAM supplies, LVS, routing | pass | pass | sign-off grid, macros, lvs, routing, run 007 |
 | Static IR drop | at most 3% | 1.51% (10.6 mV) | sign-off ir, run 005 |
 | Power, sustained workload | reported | 69.1 mW (31.4 mW in the SRAMs) | sign-off power, run 005 |
-| DRC | no marker beyond the stock rules | 0 beyond them, 33,925 in 16 stock rules, 89 of 442 windows | sign-off drc, run 005 |
-| RTL against the netlist | equal | 568 of 16,842 registers differ, in the solver | sign-off rtl, run 005 |
-| Netlist against the layout, bench on the netlist | equal, all pass | 6 of 6 items; every gate-level bench item | sign-off equiv, gatesim, run 005 |
-| Fixed latencies in the netlist | gather 4 cycles, broadcast 2 | every hop present, no stage skipped, 31 passed | `make check-latency`, run 005 placement |
-| Scan chains shift | every chain | 8 of 8 chains, lengths 2,333, 6 x 2,332, 161, 9 items pass | `make scan-sim` on the run 005 placement (CI) and final database |
-| Per-lane gather and broadcast | table | gather 82 to 147 um, slack 354 to 468 ps; broadcast 24 to 90 um, slack 549 to 618 ps | lane table scripts on the run 005 final database (flow extraction, SS) |
-| Control outputs known after reset (four-state) | none unknown | 8 passed, 0 failed | `make reset-sim`, run 005 |
-| LEF view: free notch, `obs_` pins on its edges | pass | 3 of 3 items | `make check-lef`, run 005 |
+| DRC | no marker beyond the stock rules | 0 beyond them | sign-off drc, run 005 |
+| SLVT share of cells, routed | at most 28% | 0.6% of 101,362 | `make check-latency`, run 007 |
+| Fixed latencies | gather 4 cycles, broadcast 2 | every hop present, no stage skipped | `make check-latency`, run 007 |
+| Scan chains shift | every chain | 8 of 8 chains (2,335, 6 x 2,334, 161) | `make scan-sim` on the final database, run 007 |
+| Per-lane gather and broadcast | table | gather 69 to 161 um, slack 370 to 423 ps; broadcast 55 to 87 um, slack 593 to 669 ps | `make lane-table`, run 007 (specification, section 8.5) |
+| Control outputs known after reset | none unknown | 8 passed | `make reset-sim`, run 007 |
+| LEF view | free notch, `obs_` pins on its edges | 3 of 3 items | `make check-lef`, run 007 |
 
 ## Status
 
 Closed:
-- The specification (`doc/spec.rst`), the interface specification
-  (`doc/interface.rst`) and the review record (`doc/design_review.rst`).
-- The bit-exact reference model (`model/`) and its generated cases
-  (`tests/cases/`).
-- The full RTL at `LANES = 6`, frozen, with unit benches for every unit and
-  a self-checking top-level testbench, all passing; coverage runs in CI.
-- The flow from synthesis to GDS with the project's floorplan, bank, pin,
-  grid, scan, clock tree and ECO scripts, the hand-off views, and the
-  project's own checks, each seen to fail once on a bad input
-  (`make own-checks-fail`).
-- Run 005: power grid, SRAM supplies, LVS, IR drop (1.51%), DRC (no marker
-  beyond the stock rules), routing, crossings, equivalence of the netlist
-  and the layout, and the bench on the netlist all pass.
+- The specification, the interface specification, the review record, the
+  reference model and its cases, the frozen RTL with unit benches and the
+  self-checking top-level testbench; coverage runs in CI.
+- Run 007: slew, setup at every corner, the RTL comparison, equivalence of
+  netlist and layout, LVS, routing, grid and the own scripts pass. The
+  fanout limit removed run 005's setup and slew misses, the kept equal
+  registers removed the RTL comparison's misses, and chains stitched within
+  each clock net cut the hold buffers by 84%.
+- The outline is frozen as fixed vertices, and the floorplan check fails
+  when it moves.
 
 Open:
-- Setup at SS (-47.5 ps) and slew (105 pins at SS) of run 005, both on the
-  reciprocal seed table's net of 142 loads. The ECO stage (`make eco
-  eco-gds`) buffers that net and resizes the path (+17.3 ps in the flow's
-  estimate). Its detailed routing first stopped on a pin without an access
-  point (DRT-1231); with access points computed again it passed that pin
-  but rerouted nearly every net, and it had not finished when the session
-  stopped. Its routed result has not been judged by sign-off.
-- The RTL comparison of sign-off finds 568 of 16,842 registers whose next
-  states differ from the RTL, all in the solver (its product, operand,
-  subtract and reciprocal seed registers), with 5 RTL registers unpaired.
-  The bench passes on the netlist and the netlist equals the layout. Two of
-  the unpaired registers are load enables equal to others in the RTL
-  (`product_0_load` and `product_1_load[1]` both decode phase 14,
-  `product_4_load` and `product_5_load[1]` phase 17), which synthesis merges;
-  whether the rest follows from that is not yet shown.
-- The cell count is about twice the plan. The lanes (about 8,800 cells each
-  against 3,550 planned) and the record FIFO (8,600 against 1,800) account
-  for most of it, and the 10,206 hold buffers of the clock-tree step add to
-  it (run 005).
-- The power grid has M9 straps and no M8 straps (PDN-0179 on horizontal M8
-  straps).
-- The soft placement regions of the lanes and the centre are off, because the
-  placer counts the notch against every region.
-- Surviving mutants (run 005): a lane's word-valid term at grid points
-  without a track, a constant address bit of the solver's history memory,
-  the solver's wait flag on a regrid, and the take condition of the
-  configuration handshake's holding register.
+- Hold at FF misses by 2.75 ps at one SRAM data input (run 007). The ECO
+  stage repairs it with one buffer in the flow's estimate, but its
+  incremental routing stops on DRT-1231 at scan enable pins of untouched
+  flops; in seven attempts over runs 005 to 007 it never finished. `make
+  signoff` therefore stops at the ECO stage, and run 007's sign-off ran on
+  the database without it.
+- The DRC, IR, gate-level bench and mutant figures of run 007 were not
+  read before this record was written; the table gives run 005's.
+- Three surviving mutants (a lane's word-valid term at grid points without
+  a track, a constant address bit of the solver's history memory, the
+  solver's wait flag on a regrid) change no output of the block in lockstep
+  runs of the original and the mutant over every bench run, so no test can
+  kill them. The fourth (the configuration holding register's take) is now
+  killed by the registers run.
+- The grid has no M8 straps: pdngen stops with PDN-0179 in every way tried
+  (run 006).
+- Soft placement regions stay off (GPL-0302). Lane 3 and lane 5 lie away
+  from one of their banks and the solver fills the east arm (specification,
+  section 8.4).
+- The timing models give each output its latest arrival only, and the scan
+  outputs' long internal wires make their model rows miss (`make
+  check-views`, integration notes, section 8).
 - A single strong outlier that arrives in a new frame can pull the pass-one
-  point so far that the whole track fails the gate, and the track then gives
-  no record until that observation leaves the window. This follows from the
-  specified rules (pass one solves with every unflagged observation) and is
-  not yet addressed.
+  point so far that the whole track fails the gate (specified behaviour).
 
 ## RTL freeze
 
