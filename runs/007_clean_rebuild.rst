@@ -81,7 +81,7 @@ without it (``base/6_final.odb``), and ``signoff run signoff/tvu.toml -j 14
 --record`` was started by hand in the clone, with the views and the own
 scripts (``make views own-checks FINAL=...base``) beside it, using the
 scripts of commit 2cb0673 (the floorplan check's chain trace fixed). The
-checks read before this record was written:
+checks:
 
 .. code-block:: text
 
@@ -93,16 +93,45 @@ checks read before this record was written:
               to banks[3].unit/sram/ram/wd_in[2]; 1 of 33345 endpoints miss, by 0.002752 ns in all
          fail hold/shift/FF: the same endpoint
 
-Hold is +2.6 ps at SS and +3.9 ps at TT (hold.rpt of each corner). The
-drc, ir, gatesim, mutants, goals and record checks had not ended when this
-record was written, and the pending list of the clone was empty, so the
-run's verdict cannot be better than FAIL. Every own script passed on the
+The run took 21 minutes on 14 threads and ended as follows.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1124 s
+         note: 34232 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  gatesim      24 of 24 items passed, 1174 s
+   PASS  ir           2 of 2 items passed, 1187 s
+   PASS  mutants      2 of 2 items passed, 1249 s
+   SIGNOFF FAIL tvu (not signed off): 26 passed; failed: slack
+
+The main figures, with run 005 beside them, are given in the following
+table (runs/signoff.csv).
+
+=============================== =================== ===================
+Figure                          Run 005             Run 007
+=============================== =================== ===================
+setup SS, TT, FF (ps)           -47.5, +143.2,      +19.8, +158.1,
+                                +202.3              +227.2
+hold SS, TT, FF (ps)            +5.3, +9.7, +4.6    +2.6, +3.9, -2.75
+slew pins over the limit        105 (SS), 201 (FF)  0
+RTL comparison                  568 registers       pass
+placed cells                    108,000             101,362
+cell area (um2)                 15,167              14,801
+hold buffers                    10,548              1,671
+overflow, router violations     0, 0                0, 0
+DRC beyond the stock rules      0                   0
+IR drop                         1.51%               1.56%
+power, workload at TT (mW)      69.1                68.8
+=============================== =================== ===================
+
+The pending list of the clone was empty, so the one miss made the verdict
+FAIL; its row is now in ``signoff/pending``. Every own script passed on the
 final database (floorplan, reset simulation, LEF, lane table, fixed
 latencies and SLVT share, scan shift of all 8 chains).
 
 4. Not checked
 ==============
 
-The views and the own scripts ran on the database without the ECO. The
-results of the sign-off checks named above as unfinished are not known to
-this record.
+The views, the own scripts and sign-off ran on the database without the
+ECO. The bench and mutants ran on commit 935a10e's testbench, before the
+pose_reset run and the registers run's new check.

@@ -19,7 +19,7 @@ Run   Stage reached            Commit       WNS      TNS    Hold    Overflow   D
 004   GDS, partial sign-off    working tree -1.54    -1.54  passed  0          0     12,917       ``004_first_route.rst``
 005   GDS, whole sign-off      01e5b86      -47.5    -136.4 +4.58   0          0     12,853       ``005_rebuild_and_eco.rst``
 006   global route (trial)     working tree +2.95    0      +6 est. 0          n/a   12,853       ``006_fanout_hold_trial.rst``
-007   GDS, sign-off by hand    935a10e      met      0      -2.75   0          n/a   12,886       ``007_clean_rebuild.rst``
+007   GDS, sign-off by hand    935a10e      +19.8    0      -2.75   0          0     12,886       ``007_clean_rebuild.rst``
 ===== ======================== ============ ======== ====== ======= ========== ===== ============ ===================================
 
 Run 004, 005 and 007 figures are sign-off's (setup, hold, DRC markers beyond the

@@ -101,3 +101,18 @@ max    = 256.94
 figure = "die_height_um"
 min    = 160.64
 max    = 160.66
+
+# ---------------------------------------------------------------- views
+
+# hand-off views committed from the final database (make views-commit)
+[[rebuilt]]
+committed = "views/tvu.lef"
+built     = "build/views/tvu.lef"
+
+[[rebuilt]]
+committed = "views/tvu_SS.lib"
+built     = "build/views/tvu_SS.lib"
+
+[[rebuilt]]
+committed = "views/tvu_FF.lib"
+built     = "build/views/tvu_FF.lib"

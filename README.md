@@ -27,7 +27,7 @@ each clock net, a hold margin of 8 ps, the frozen outline as fixed
 vertices, and synthesis that keeps the solver's equal registers. Slew, the
 RTL comparison of the registers and setup at every corner now pass, and the
 hold buffers fell from 10,548 to 1,671. One hold endpoint at FF misses by
-2.75 ps (an SRAM data input of bank 3). The ECO stage repairs it with one
+2.75 ps (an SRAM data input of bank 3); DRC, IR drop (1.56%), LVS and the gate-level bench pass. The ECO stage repairs it with one
 buffer, but its incremental routing stops on pins without an access point
 (DRT-1231), so `make signoff` stopped at the ECO stage and the sign-off run
 was made by hand on the routed database without the ECO. The open items
@@ -46,25 +46,25 @@ recorded in `runs/`.
 |---|---|---|---|
 | Track interval, sustained workload | at most 80 cycles | 72 cycles | sign-off bench, run 005 |
 | Window of 256 tracks | at most 21,250 cycles | 18,662 cycles | sign-off bench, run 005 |
-| Bench runs on the RTL | all pass | 16 of 16 items | sign-off bench, run 007 |
-| Line and branch coverage | at least 90% | 3 of 3 items pass | sign-off coverage, run 007 |
-| Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 90.0% (run 005); 3 survivors change no output (below) | sign-off mutants, run 005 |
+| Bench runs on the RTL and the netlists | all pass | 16 of 16 items; gatesim 24 of 24 | sign-off bench, gatesim, run 007 |
+| Line and branch coverage | at least 90% | 99.5% of lines, 98.0% of branches | sign-off coverage, run 007 |
+| Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 90.0%; 3 survivors change no output (below) | sign-off mutants, run 007 |
 | Synthesized cells (limit 1.5 x 100,000) | at most 150,000 | 98,307 | synthesis, run 007 |
 | Placed cells (planned about 50,000) | about 50,000 | 101,362 | `make check-latency` on the final database, run 007 |
 | Bounding box, notch | frozen | 256.932 x 160.650 um, notch 102.762 x 72.360 um, vertices as frozen | `make check-floorplan`, run 007 |
 | Utilization over the L | 47% at freeze | 46.2% at the floorplan, 49.9% placed | `make check-floorplan`, run 007 |
 | Global route overflow | 0 | 0 | global route, run 007 |
 | Router violations | 0 | 0 at the 17th iteration | detailed route, run 007 |
-| Setup, every mode and corner | not negative | met (sign-off slack, 34 of 36 items pass) | sign-off slack, run 007 |
+| Setup at SS, TT, FF | not negative | +19.8, +158.1, +227.2 ps; shift mode +760.6 ps at SS | sign-off slack, run 007 |
 | Hold at SS, TT, FF | not negative | +2.6, +3.9, -2.75 ps (1 of 33,345 endpoints at FF, an SRAM data input) | sign-off slack, run 007 |
 | Slew, capacitance, fanout | within limits | 19 of 19 items pass | sign-off electrical, run 007 |
 | Hold buffers | fewest that hold needs | 1,671 (565 scan shift, 1,106 functional), against 10,548 in run 005 | `make hold-buffers`, run 007 |
 | RTL against the netlist | equal | 7 of 7 items pass | sign-off rtl, run 007 |
 | Netlist against the layout | equal | 6 of 6 items pass | sign-off equiv, run 007 |
 | Power grid, SRAM supplies, LVS, routing | pass | pass | sign-off grid, macros, lvs, routing, run 007 |
-| Static IR drop | at most 3% | 1.51% (10.6 mV) | sign-off ir, run 005 |
-| Power, sustained workload | reported | 69.1 mW (31.4 mW in the SRAMs) | sign-off power, run 005 |
-| DRC | no marker beyond the stock rules | 0 beyond them | sign-off drc, run 005 |
+| Static IR drop | at most 3% | 1.56% (10.9 mV) | sign-off ir, run 007 |
+| Power, sustained workload | reported | 68.8 mW (31.4 mW in the SRAMs) | sign-off power, run 007 |
+| DRC | no marker beyond the stock rules | 0 beyond them (34,232 in 15 stock rules, 89 of 442 windows) | sign-off drc, run 007 |
 | SLVT share of cells, routed | at most 28% | 0.6% of 101,362 | `make check-latency`, run 007 |
 | Fixed latencies | gather 4 cycles, broadcast 2 | every hop present, no stage skipped | `make check-latency`, run 007 |
 | Scan chains shift | every chain | 8 of 8 chains (2,335, 6 x 2,334, 161) | `make scan-sim` on the final database, run 007 |
@@ -93,8 +93,11 @@ Open:
   flops; in seven attempts over runs 005 to 007 it never finished. `make
   signoff` therefore stops at the ECO stage, and run 007's sign-off ran on
   the database without it.
-- The DRC, IR, gate-level bench and mutant figures of run 007 were not
-  read before this record was written; the table gives run 005's.
+- Run 007's sign-off ended `SIGNOFF FAIL tvu (not signed off): 26 passed;
+  failed: slack`, the hold endpoint above, with an empty pending list; the
+  row is now in `signoff/pending`. The bench and mutant figures of run 007
+  are those of commit 935a10e, before the `pose_reset` run and the
+  registers run's new check (run by CI since).
 - Three surviving mutants (a lane's word-valid term at grid points without
   a track, a constant address bit of the solver's history memory, the
   solver's wait flag on a regrid) change no output of the block in lockstep
@@ -148,6 +151,16 @@ never takes the slow corner's delays.
 | `tvu.v` | netlist without fill, decap and tap cells |
 | `tvu.spef` | the flow's extracted parasitics |
 | `tvu.sdc` | constraints of both modes (the mode is chosen by `::SIGNOFF_MODE`) |
+
+The LEF and both models of run 007 are committed in `views/` (generated by
+`make views` and `make views-commit`), and sign-off holds them to a fresh
+build (`[[rebuilt]]`). The models are written without the OCV derates,
+which the chip applies, and give each output its latest arrival only. `make
+check-views` compares them with the block's own port timing at 4 and 16 fF:
+on run 007 it fails 8 rows at SS and 7 at FF, on the scan outputs (long
+wires from their buffers to the pins, up to 84 ps) and on a few outputs at
+16 fF (up to 6.6 ps). The integration notes (`doc/integration.rst`) give
+the outline, pins, supplies, clocks and the model check, from run 005.
 
 The models are written from the constraints without a driving cell on the
 inputs, since the model would count it into every arc. The LEF's L is given
