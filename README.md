@@ -178,8 +178,8 @@ lock,design,bench,coverage,mutants` (coverage and mutants included), takes
 the flow through global placement, runs `signoff run --early` on the placed
 database, and runs the floorplan check, the fixed-latency check, the
 four-state reset simulation and the scan shift simulation through every
-chain. On commit 41c92f7 it took 24 minutes from a clean clone, pinned to
-7 cores.
+chain. On commit 38e75ab it took 20 minutes from a clean clone, pinned to 7
+cores.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS (one make
 call a stage), runs the ECO stage on the routed database, writes the
