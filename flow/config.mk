@@ -79,9 +79,10 @@ export TVU_STRAP_OFFSET       = 2.0
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 
-# Routed and extracted, hold at FF came out about 5 ps below the flow's
-# estimate at global routing, so repair aims 8 ps above the limit.
-export HOLD_SLACK_MARGIN      = 8
+# Routed and extracted, hold at FF came out up to 6.7 ps below the flow's
+# estimate at global routing away from the banks (run 007: repaired to 8 ps,
+# 1.3 ps at sign-off), so repair aims 12 ps above the limit.
+export HOLD_SLACK_MARGIN      = 12
 export SETUP_SLACK_MARGIN     = 0
 
 # ---------------------------------------------------------------------------

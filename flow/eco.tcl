@@ -16,7 +16,12 @@ set source $::env(ECO_SOURCE)
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $source/6_final.odb
-read_sdc $source/6_final.sdc
+# The constraints as sign-off reads them in the function mode, without the
+# flow's own extra hold uncertainty at the banks (flow/post_cts.tcl): the
+# stage repairs what sign-off would miss, not what the flow aimed for.
+set ::clock_tree_built 1
+source $::env(TVU_SDC)
+set_propagated_clock [all_clocks]
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
     source $::env(PLATFORM_DIR)/derate.tcl
 }

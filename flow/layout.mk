@@ -35,3 +35,7 @@ export PRE_FINAL_REPORT_TCL   = flow/final.tcl
 export SLEW_MARGIN            = 10
 export CAP_MARGIN             = 10
 export SETUP_SLACK_MARGIN     = 10
+
+# Extra hold uncertainty, in ps, that the flow's repairs give the banks'
+# data inputs for their long clock wire (flow/post_cts.tcl).
+export TVU_BANK_HOLD_EXTRA    = 10

@@ -25,6 +25,21 @@ set ::clock_tree_built 1
 source $::env(TVU_SDC)
 set_propagated_clock [all_clocks]
 
+# The banks' clock pins sit at the macros' top corners, up to 60 um from the
+# nearest leaf buffer, and the router takes that wire on M3 and M4 where the
+# estimate assumes M5: in run 007, bank 3's clock came 45 ps through that
+# wire at FF with a 0.10 ns slew, and the hold slack at its data input fell
+# from the repaired 8 ps to -2.75 ps at sign-off. The flow's repair therefore
+# gives the banks' inputs TVU_BANK_HOLD_EXTRA ps more hold uncertainty than
+# the constraints. The extra is the flow's own: sign-off and the ECO stage
+# read the constraints without it.
+set bank_clock_pins [get_pins -of_objects \
+    [get_cells -hierarchical -filter "ref_name == fakeram7_256x34"] -filter "name == clk"]
+# 8 ps is the constraints' hold uncertainty.
+set bank_hold_uncertainty [expr {8 + $::env(TVU_BANK_HOLD_EXTRA)}]
+set_clock_uncertainty -hold $bank_hold_uncertainty $bank_clock_pins
+puts "post_cts: hold uncertainty $bank_hold_uncertainty ps at [llength $bank_clock_pins] bank clock pins"
+
 # ---------------------------------------------------------------------------
 # Setup and hold repair
 # ---------------------------------------------------------------------------

@@ -263,8 +263,10 @@ foreach chain $chains {
         $input connect $previous
     } else {
         # No port buffer survived the tie: the chain's last stage reaches the
-        # port through a buffer of its own, placed on that stage and moved by
-        # legalization.
+        # port through a buffer of its own, placed at its pin like the scan
+        # inputs' buffers. Placed on the last stage instead (run 007), the
+        # buffer drove up to 220 um of wire to the pin, which the block's
+        # timing model could not follow (84 ps at SS).
         set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
         [$buffer findITerm A] connect $previous
         set buffered [odb::dbNet_create $block "scan_out_buffered_$index"]
@@ -273,7 +275,13 @@ foreach chain $chains {
             $port_out disconnect
         }
         $port_out connect $buffered
-        $buffer setLocation {*}[[lindex $chain end] getLocation]
+        set pins [$port_out getBPins]
+        if {[llength $pins] > 0} {
+            set pin_box [[lindex $pins 0] getBBox]
+            $buffer setLocation [expr {[$pin_box xMax] + 1000}] [$pin_box yMin]
+        } else {
+            $buffer setLocation {*}[[lindex $chain end] getLocation]
+        }
         $buffer setPlacementStatus PLACED
     }
     if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
@@ -296,3 +304,6 @@ foreach chain $chains {
 }
 
 global_connect
+
+# Output port buffers beside their pins, before the resize stage's repair.
+source flow/port_buffers.tcl

@@ -7,9 +7,10 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/tvu/base/1_2_yosys.v"
-# the routed design: the ECO stage stops on DRT-1231 (run 007 record)
-odb   = "build/flow/results/asap7/tvu/base/6_final.odb"
-gds   = "build/flow/results/asap7/tvu/base/6_final.gds"
+# the final design: the ECO stage's result, the routed design itself when
+# the stage has nothing to repair
+odb   = "build/flow/results/asap7/tvu/base-eco/6_final.odb"
+gds   = "build/flow/results/asap7/tvu/base-eco/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 
