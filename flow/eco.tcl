@@ -57,7 +57,142 @@ if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
     puts "eco: nothing to repair; 0 cells added, 0 resized, 0 moved, 0 removed, 0 nets rerouted"
     write_db $::env(RESULTS_DIR)/6_1_fill.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-    return
+    # The flow runs this file as OpenROAD's script, not from a procedure.
+    exit 0
+}
+
+# ---------------------------------------------------------------------------
+# Threshold-voltage swaps
+# ---------------------------------------------------------------------------
+
+# The ASAP7 flavours of a cell (R, L, SL) share its layout but for the
+# implant, so a swap leaves every pin, wire and fill cell where it is: the
+# routing and its extraction stay valid and nothing is routed again. Hold
+# misses take slower flavours on their data path, setup misses faster ones,
+# worst endpoint first. A swap stays only if it raises the endpoint's slack,
+# keeps the other check through the cell above the target and adds no slew
+# or capacitance miss. What swaps cannot mend goes on to the repair below.
+# The timing is that of the routed extraction, so the targets are small.
+
+set swap_target 1.0
+set flavours {R L SL}
+
+proc swap_candidate {cell direction} {
+    set name [get_property $cell ref_name]
+    if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $name -> base flavour]} {
+        return ""
+    }
+    if {[regexp {^(ICG|TAP|FILL|DECAP)} $base]} {
+        return ""
+    }
+    set index [expr {[lsearch $::flavours $flavour] + ($direction eq "slower" ? -1 : 1)}]
+    if {$index < 0 || $index >= [llength $::flavours]} {
+        return ""
+    }
+    set target "${base}_ASAP7_75t_[lindex $::flavours $index]"
+    # The flow's list keeps new cells of some kinds out (scan flops among
+    # them); a cell already placed may change flavour.
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $target] && ![string match $pattern $name]} {
+            return ""
+        }
+    }
+    set lib_cell [get_lib_cells -quiet */$target]
+    if {[llength $lib_cell] == 0} {
+        return ""
+    }
+    return [lindex $lib_cell 0]
+}
+
+# Cells of the worst path to an endpoint, from the endpoint back, the
+# launching register included. Macros have no flavour to swap to, and clock
+# nets are left alone.
+proc path_cells {endpoint check} {
+    set path_end [find_timing_paths -path_delay $check -to $endpoint -group_path_count 1 -endpoint_path_count 1]
+    set cells {}
+    foreach point [lreverse [get_property $path_end points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+        lappend cells [list $cell $pin]
+    }
+    return $cells
+}
+
+# Misses of every kind, so that a swap makes none elsewhere: a register's
+# flavour also moves its own setup and hold and its clock pin's load.
+proc all_misses {} {
+    return [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+                [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+}
+proc no_worse {after before} {
+    foreach a $after b $before {
+        if {$a > $b} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set swapped {}
+foreach {check other direction property other_property} {
+    min max slower slack_min slack_max
+    max min faster slack_max slack_min
+} {
+    for {set round 1} {$round <= 5} {incr round} {
+        set endpoints {}
+        foreach path_end [find_timing_paths -path_delay $check -slack_max $swap_target \
+                              -group_path_count 10000 -endpoint_path_count 1] {
+            lappend endpoints [get_property $path_end endpoint]
+        }
+        if {[llength $endpoints] == 0} break
+        set progress 0
+        foreach endpoint $endpoints {
+            foreach item [path_cells $endpoint $check] {
+                lassign $item cell pin
+                set slack [get_property $endpoint $property]
+                if {$slack >= $swap_target} break
+                set lib_cell [swap_candidate $cell $direction]
+                if {$lib_cell eq ""} continue
+                set old_name [get_property $cell ref_name]
+                set old [lindex [get_lib_cells */$old_name] 0]
+                set before [all_misses]
+                replace_cell $cell $lib_cell
+                if {[get_property $endpoint $property] > $slack
+                    && [get_property $pin $other_property] >= $swap_target
+                    && [no_worse [all_misses] $before]} {
+                    lappend swapped "[get_full_name $cell] $old_name [get_property $cell ref_name]"
+                    incr progress
+                } else {
+                    replace_cell $cell $old
+                }
+            }
+        }
+        puts "eco: swap round $round for [expr {$check eq "min" ? "hold" : "setup"}]: [llength $endpoints] endpoints under $swap_target ps, $progress swaps"
+        if {$progress == 0} break
+    }
+}
+foreach line $swapped {
+    puts "eco: swapped $line"
+}
+
+set misses [dict create \
+    setup [sta::endpoint_violation_count max] \
+    hold [sta::endpoint_violation_count min] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+puts "eco: misses after [llength $swapped] swaps $misses"
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
+if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
+    puts "eco: repaired by swaps; 0 cells added, [llength $swapped] resized to another flavour of the same layout, 0 moved, 0 removed, 0 nets rerouted"
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+    # The flow runs this file as OpenROAD's script, not from a procedure.
+    exit 0
 }
 
 # ---------------------------------------------------------------------------
