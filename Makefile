@@ -335,3 +335,31 @@ hold-buffers:
 
 own-checks-fail:
 	bash scripts/own_checks_fail.sh
+
+# ---------------------------------------------------------------------------
+# Clock insertion delay and skew of the final layout
+# ---------------------------------------------------------------------------
+
+.PHONY: clock-insertion
+
+INSERTION_OUT ?= build/insertion
+
+# One corner a session, as the views are written.
+clock-insertion:
+	mkdir -p $(INSERTION_OUT)
+	for corner in SS FF; do \
+		INSERTION_DB=$(FINAL)/6_final.odb INSERTION_SPEF=$(FINAL)/6_final.spef INSERTION_CORNER=$$corner \
+		INSERTION_VIEWS=$(VIEWS) INSERTION_OUT=$(INSERTION_OUT) \
+		openroad -no_init -no_splash -exit scripts/clock_insertion.tcl > $(INSERTION_OUT)/clock_insertion_$$corner.log 2>&1 \
+		|| { tail -20 $(INSERTION_OUT)/clock_insertion_$$corner.log; exit 1; }; \
+		grep -v '^#' $(INSERTION_OUT)/clock_insertion_$$corner.txt; \
+	done
+
+# ---------------------------------------------------------------------------
+# Outline, pins and supply straps as the views give them
+# ---------------------------------------------------------------------------
+
+.PHONY: lef-figures
+
+lef-figures:
+	python3 scripts/lef_figures.py $(VIEWS)/tvu.lef $(FINAL)/6_final.def
