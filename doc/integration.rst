@@ -18,12 +18,10 @@ the interface specification, and the arithmetic and schedule in the block
 specification.
 
 Every figure below comes from run 008, ``make signoff`` from a clean clone
-of commit 7bb681b, and names the sign-off check, script or make target that
-made it. The block is not signed off. The sign-off run of run 008 ends with
-the verdict SIGNOFF FAIL, because its check ``rebuilt`` finds that the
-timing models committed at 7bb681b (``views/tvu_SS.lib`` and
-``views/tvu_FF.lib``) differ from those that run 008 wrote. The other 27
-checks that apply pass (section 9).
+of commit 4e2a21a, and names the sign-off check, script or make target that
+made it. The block is signed off: the release run on that build at commit
+467e7c1 ended SIGNOFF PASS, with the LEF and timing models of run 008
+committed and held to a fresh build.
 
 2. Outline
 ==========
@@ -526,13 +524,6 @@ scan_out_pclk 8.6         4.1
 The items that run 008 leaves open in the topics of these notes are the
 following:
 
-* The timing models committed at 7bb681b (``views/tvu_SS.lib`` and
-  ``views/tvu_FF.lib``) are not those of run 008, so its sign-off check
-  ``rebuilt`` fails and the block is not signed off. The committed LEF
-  equals the one of run 008. The figures of sections 5.1 and 8 are those of
-  the models that run 008 wrote (``build/views/``). ``make views-commit``
-  copies a build's models into ``views/``, and a sign-off run must then
-  judge them.
 * The models have no earliest arrival at the outputs. Hold on the outputs
   must be timed from the netlist, or with the offsets of section 8.4, up to
   261.5 ps at SS. The comparison of section 8.3 has no miss in run 008.

@@ -672,6 +672,7 @@ constraints. Scan chains never mix the two clock domains.
 10. Status
 ==========
 
-The design is not signed off. The items still open are listed in the README,
-with the run that measured each figure.
+The design is signed off: run 008's layout passed the release run of
+sign-off (README, release 1.0). The items still open are listed in the
+README, with the run that measured each figure.
 

@@ -20,9 +20,10 @@ Run   Stage reached            Commit       WNS      TNS    Hold    Overflow   D
 005   GDS, whole sign-off      01e5b86      -47.5    -136.4 +4.58   0          0     12,853       ``005_rebuild_and_eco.rst``
 006   global route (trial)     working tree +2.95    0      +6 est. 0          n/a   12,853       ``006_fanout_hold_trial.rst``
 007   GDS, sign-off by hand    935a10e      +19.8    0      -2.75   0          0     12,886       ``007_clean_rebuild.rst``
+008   GDS, whole sign-off      4e2a21a      +23.0    0      +7.57   0          0     12,882       ``008_closure_rebuild.rst``
 ===== ======================== ============ ======== ====== ======= ========== ===== ============ ===================================
 
-Run 004, 005 and 007 figures are sign-off's (setup, hold, DRC markers beyond the
+Run 004, 005, 007 and 008 figures are sign-off's (setup, hold, DRC markers beyond the
 stock rules) and the routers' (overflow). The area of run 005 is that of the
 netlist after constant cells are replaced by ties.
 The slack of runs 002 and 003 is measured after ``repair_design`` in the

@@ -15,62 +15,76 @@ northeast corner cut away for the tracker's line buffers.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture (`make picture`) shows M3 to M7 of the GDS of run 005: the seven
+The picture (`make picture`) shows M3 to M7 of the GDS of run 008: the seven
 banks stand as teeth on the north and south edges, and the notch at the
-northeast is empty. The placement of run 005 by unit is in
+northeast is empty. The placement of run 008 by unit is in
 `doc/images/placed.png` (specification, section 8.4).
 
-**The block is not signed off.** Run 007 rebuilt it from a clean clone of
-commit 935a10e in one `make signoff` call, with the fixes that run 005
-called for: a fanout limit of 32 on every net, scan chains stitched within
-each clock net, a hold margin of 8 ps, the frozen outline as fixed
-vertices, and synthesis that keeps the solver's equal registers. Slew, the
-RTL comparison of the registers and setup at every corner now pass, and the
-hold buffers fell from 10,548 to 1,671. One hold endpoint at FF misses by
-2.75 ps (an SRAM data input of bank 3); DRC, IR drop (1.56%), LVS and the gate-level bench pass. The ECO stage repairs it with one
-buffer, but its incremental routing stops on pins without an access point
-(DRT-1231), so `make signoff` stopped at the ECO stage and the sign-off run
-was made by hand on the routed database without the ECO. The open items
-stand in `signoff/pending` and below.
+**The block is signed off.** Run 008 rebuilt it from a clean clone in one
+`make signoff` call, and the release run (`signoff run signoff/tvu.toml
+--release`) on that build at commit 467e7c1 ended `SIGNOFF PASS tvu: 29
+passed; not applicable: lock, frozen, antenna, levels, faults`, with an
+empty pending list. Every own script passed on the final database. The
+items that stay open are listed under Status.
 
 ## Targets and results
 
-The figures come from run 007 unless a row names run 005. Run 007's stages
-ran from a clean clone of commit 935a10e; its sign-off run, views and own
-scripts ran on that build with the sign-off configuration and scripts of
-the commit that records it (the database without the ECO, see the run
-record). Run 005's figures come from commits 01e5b86 to 6d96bff. Runs are
-recorded in `runs/`.
+The figures come from run 008, `make signoff` in one call from a clean
+clone of commit 4e2a21a with an empty build folder (its ECO stage ran the
+code of commit 7bb681b, see the run record), and from the release run on
+that build at commit 467e7c1. Runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Track interval, sustained workload | at most 80 cycles | 72 cycles | sign-off bench, run 005 |
-| Window of 256 tracks | at most 21,250 cycles | 18,662 cycles | sign-off bench, run 005 |
-| Bench runs on the RTL and the netlists | all pass | 16 of 16 items; gatesim 24 of 24 | sign-off bench, gatesim, run 007 |
-| Line and branch coverage | at least 90% | 99.5% of lines, 98.0% of branches | sign-off coverage, run 007 |
-| Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 90.0%; 3 survivors change no output (below) | sign-off mutants, run 007 |
-| Synthesized cells (limit 1.5 x 100,000) | at most 150,000 | 98,307 | synthesis, run 007 |
-| Placed cells (planned about 50,000) | about 50,000 | 101,362 | `make check-latency` on the final database, run 007 |
-| Bounding box, notch | frozen | 256.932 x 160.650 um, notch 102.762 x 72.360 um, vertices as frozen | `make check-floorplan`, run 007 |
-| Utilization over the L | 47% at freeze | 46.2% at the floorplan, 49.9% placed | `make check-floorplan`, run 007 |
-| Global route overflow | 0 | 0 | global route, run 007 |
-| Router violations | 0 | 0 at the 17th iteration | detailed route, run 007 |
-| Setup at SS, TT, FF | not negative | +19.8, +158.1, +227.2 ps; shift mode +760.6 ps at SS | sign-off slack, run 007 |
-| Hold at SS, TT, FF | not negative | +2.6, +3.9, -2.75 ps (1 of 33,345 endpoints at FF, an SRAM data input) | sign-off slack, run 007 |
-| Slew, capacitance, fanout | within limits | 19 of 19 items pass | sign-off electrical, run 007 |
-| Hold buffers | fewest that hold needs | 1,671 (565 scan shift, 1,106 functional), against 10,548 in run 005 | `make hold-buffers`, run 007 |
-| RTL against the netlist | equal | 7 of 7 items pass | sign-off rtl, run 007 |
-| Netlist against the layout | equal | 6 of 6 items pass | sign-off equiv, run 007 |
-| Power grid, SRAM supplies, LVS, routing | pass | pass | sign-off grid, macros, lvs, routing, run 007 |
-| Static IR drop | at most 3% | 1.56% (10.9 mV) | sign-off ir, run 007 |
-| Power, sustained workload | reported | 68.8 mW (31.4 mW in the SRAMs) | sign-off power, run 007 |
-| DRC | no marker beyond the stock rules | 0 beyond them (34,232 in 15 stock rules, 89 of 442 windows) | sign-off drc, run 007 |
-| SLVT share of cells, routed | at most 28% | 0.6% of 101,362 | `make check-latency`, run 007 |
-| Fixed latencies | gather 4 cycles, broadcast 2 | every hop present, no stage skipped | `make check-latency`, run 007 |
-| Scan chains shift | every chain | 8 of 8 chains (2,335, 6 x 2,334, 161) | `make scan-sim` on the final database, run 007 |
-| Per-lane gather and broadcast | table | gather 69 to 161 um, slack 370 to 423 ps; broadcast 55 to 87 um, slack 593 to 669 ps | `make lane-table`, run 007 (specification, section 8.5) |
-| Control outputs known after reset | none unknown | 8 passed | `make reset-sim`, run 007 |
-| LEF view | free notch, `obs_` pins on its edges | 3 of 3 items | `make check-lef`, run 007 |
+| Track interval, sustained workload | at most 80 cycles | 72 cycles | sign-off bench, run 008 |
+| Window of 256 tracks | at most 21,250 cycles | 18,662 cycles | sign-off bench, run 008 |
+| Bench runs on the RTL and the netlists | all pass | 16 of 16 items; gatesim 24 of 24 | sign-off bench, gatesim, run 008 |
+| Line and branch coverage | at least 90% | 99.5% of lines, 98.0% of branches | sign-off coverage, run 008 |
+| Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 95.0%; 3 survivors change no output (below) | sign-off mutants, run 008 |
+| Synthesized cells (limit 1.5 x 100,000) | at most 150,000 | 98,300 (90,740 without buffers and ties) | sign-off size, run 008 |
+| Placed cells (planned about 50,000) | about 50,000 | 102,932 | sign-off placement, run 008 |
+| Bounding box, notch | frozen | 256.932 x 160.650 um, notch 102.762 x 72.360 um, vertices as frozen | `make check-floorplan`, run 008 |
+| Utilization over the L | 47% at freeze | 46.2% at the floorplan, 49.9% placed | `make check-floorplan`, run 008 |
+| Global route overflow | 0 | 0 | global route, run 008 |
+| Router violations | 0 | 0 after 41 iterations | detailed route, run 008 |
+| Setup at SS, TT, FF | not negative | +23.0, +166.0, +233.2 ps; shift mode +755.1 ps at SS | sign-off slack, run 008 |
+| Hold at SS, TT, FF | not negative | +17.2, +13.9, +7.6 ps, in both modes | sign-off slack, run 008 |
+| Slew, capacitance, fanout | within limits | 19 of 19 items pass | sign-off electrical, run 008 |
+| Hold buffers | fewest that hold needs | 3,186 (1,562 scan shift, 1,624 functional), 3.1% of placed cells | `make hold-buffers`, run 008 |
+| ECO stage | bounded, ends in minutes | 1 threshold-voltage swap, 0 cells added, 0 nets rerouted | ECO stage, run 008 |
+| RTL against the netlist | equal | 7 of 7 items pass | sign-off rtl, run 008 |
+| Netlist against the layout | equal | 6 of 6 items pass | sign-off equiv, run 008 |
+| Power grid, SRAM supplies, LVS, routing | pass | pass | sign-off grid, macros, lvs, routing, run 008 |
+| Static IR drop | at most 3% | 1.60% on VSS (11.2 mV), 1.20% on VDD | sign-off ir, run 008 |
+| Power, sustained workload | reported | 68.9 mW (31.4 mW in the SRAMs) | sign-off power, run 008 |
+| DRC | no marker beyond the stock rules | 0 beyond them (34,026 in 16 stock rules, 89 of 442 windows) | sign-off drc, run 008 |
+| SLVT share of cells, routed | at most 28% | 0.6% of 102,932 | `make check-latency`, run 008 |
+| Fixed latencies | gather 4 cycles, broadcast 2 | every hop present, no stage skipped | `make check-latency`, run 008 |
+| Scan chains shift | every chain | 8 of 8 chains (2,335, 6 x 2,334, 161) | `make scan-sim` on the final database, run 008 |
+| Per-lane gather and broadcast | table | gather 70.5 to 161.7 um, slack 368.0 to 411.2 ps; broadcast 52.4 to 85.4 um, slack 605.0 to 654.1 ps | `make lane-table`, run 008 (specification, section 8.5) |
+| Control outputs known after reset | none unknown | 8 passed | `make reset-sim`, run 008 |
+| LEF view | free notch, `obs_` pins on its edges | 3 of 3 items | `make check-lef`, run 008 |
+| Timing models against the block | within 3 ps | no miss in 84 rows (24 rows are the missing earliest arrival, 8 untimed) | `make check-views`, run 008 |
+| Committed views equal a fresh build | equal | 3 of 3 | sign-off rebuilt, release run |
+
+## Release 1.0
+
+Release 1.0 is commit 467e7c1, tagged `v1.0`. It contains the frozen RTL,
+the testbench, the reference model and cases, the flow and constraints, the
+sign-off configuration with an empty pending list, the committed LEF and
+timing models of run 008 (`views/`), the integration notes and the run
+records. Later commits change documents only.
+
+What was signed off: the GDS and final database of run 008 (`make signoff`
+from a clean clone of 4e2a21a, 156 minutes on 8 threads), judged by the
+release run on commit 467e7c1 (`signoff run signoff/tvu.toml -j 10
+--release`, 34 minutes): SIGNOFF PASS, 29 checks passed, `rebuilt` 3 of 3
+and `record` 17 of 17 among them. Its figures equal those of run 008's own
+sign-off run, which failed only `rebuilt` because the committed models were
+then still run 007's. The figures in this file agree with both runs.
+
+What stays open: the items under Status below. None of them is a sign-off
+item.
 
 ## Status
 
@@ -78,40 +92,36 @@ Closed:
 - The specification, the interface specification, the review record, the
   reference model and its cases, the frozen RTL with unit benches and the
   self-checking top-level testbench; coverage runs in CI.
-- Run 007: slew, setup at every corner, the RTL comparison, equivalence of
-  netlist and layout, LVS, routing, grid and the own scripts pass. The
-  fanout limit removed run 005's setup and slew misses, the kept equal
-  registers removed the RTL comparison's misses, and chains stitched within
-  each clock net cut the hold buffers by 84%.
+- Closure (run 008): setup and hold at every corner and in both modes,
+  slew, the RTL comparison, equivalence of netlist and layout, LVS, DRC,
+  routing, grid, IR drop and every own script pass. The hold miss of run 007
+  at a bank input was caused by the banks' long clock wires, and the flow's
+  repairs now give the bank inputs 10 ps more hold margin. The ECO stage
+  mends small misses by threshold-voltage swaps, which need no routing, and
+  ends in minutes.
 - The outline is frozen as fixed vertices, and the floorplan check fails
   when it moves.
+- Hand-off views: LEF and timing models committed and held to a fresh
+  build, the models checked against the block with no miss, and the
+  integration notes from run 008.
 
 Open:
-- Hold at FF misses by 2.75 ps at one SRAM data input (run 007). The ECO
-  stage repairs it with one buffer in the flow's estimate, but its
-  incremental routing stops on DRT-1231 at scan enable pins of untouched
-  flops; in seven attempts over runs 005 to 007 it never finished. `make
-  signoff` therefore stops at the ECO stage, and run 007's sign-off ran on
-  the database without it.
-- Run 007's sign-off ended `SIGNOFF FAIL tvu (not signed off): 26 passed;
-  failed: slack`, the hold endpoint above, with an empty pending list; the
-  row is now in `signoff/pending`. The bench and mutant figures of run 007
-  are those of commit 935a10e, before the `pose_reset` run and the
-  registers run's new check (run by CI since).
 - Three surviving mutants (a lane's word-valid term at grid points without
   a track, a constant address bit of the solver's history memory, the
   solver's wait flag on a regrid) change no output of the block in lockstep
   runs of the original and the mutant over every bench run, so no test can
-  kill them. The fourth (the configuration holding register's take) is now
-  killed by the registers run.
+  kill them.
 - The grid has no M8 straps: pdngen stops with PDN-0179 in every way tried
   (run 006).
 - Soft placement regions stay off (GPL-0302). Lane 3 and lane 5 lie away
   from one of their banks and the solver fills the east arm (specification,
   section 8.4).
-- The timing models give each output its latest arrival only, and the scan
-  outputs' long internal wires make their model rows miss (`make
-  check-views`, integration notes, section 8).
+- The ECO stage's buffering repair and its incremental routing ran in no
+  successful run: when swaps cannot mend a miss, the stage may still stop
+  on DRT-1231 as in runs 005 to 007.
+- The timing models give each output its latest arrival only (integration
+  notes, section 8.4).
+- The figures that rest on the SRAM's typical-only view are estimates.
 - A single strong outlier that arrives in a new frame can pull the pass-one
   point so far that the whole track fails the gate (specified behaviour).
 
@@ -152,15 +162,15 @@ never takes the slow corner's delays.
 | `tvu.spef` | the flow's extracted parasitics |
 | `tvu.sdc` | constraints of both modes (the mode is chosen by `::SIGNOFF_MODE`) |
 
-The LEF and both models of run 007 are committed in `views/` (generated by
+The LEF and both models of run 008 are committed in `views/` (generated by
 `make views` and `make views-commit`), and sign-off holds them to a fresh
-build (`[[rebuilt]]`). The models are written without the OCV derates,
-which the chip applies, and give each output its latest arrival only. `make
-check-views` compares them with the block's own port timing at 4 and 16 fF:
-on run 007 it fails 8 rows at SS and 7 at FF, on the scan outputs (long
-wires from their buffers to the pins, up to 84 ps) and on a few outputs at
-16 fF (up to 6.6 ps). The integration notes (`doc/integration.rst`) give
-the outline, pins, supplies, clocks and the model check, from run 005.
+build (`[[rebuilt]]`, 3 of 3 in the release run). The models are written
+without the OCV derates, which the chip applies, and give each output its
+latest arrival only. `make check-views` compares them with the block's own
+port timing at 4 and 16 fF: on run 008 no row misses, since the output and
+scan output buffers now stand beside their pins. The integration notes
+(`doc/integration.rst`) give the outline, pins, supplies, clocks, budgets,
+scan and the model check, from run 008.
 
 The models are written from the constraints without a driving cell on the
 inputs, since the model would count it into every arc. The LEF's L is given
@@ -178,16 +188,16 @@ lock,design,bench,coverage,mutants` (coverage and mutants included), takes
 the flow through global placement, runs `signoff run --early` on the placed
 database, and runs the floorplan check, the fixed-latency check, the
 four-state reset simulation and the scan shift simulation through every
-chain. On commit 38e75ab it took 20 minutes from a clean clone, pinned to 7
+chain. On commit 4e2a21a it took 20 minutes from a clean clone, pinned to 7
 cores.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS (one make
 call a stage), runs the ECO stage on the routed database, writes the
 hand-off views, runs the whole `signoff run
 signoff/tvu.toml --record` and then the project's own scripts on the final
-layout. It takes about three and a half hours on 8 threads, most of it in
-detailed routing and the sign-off run. A stage is redone when the content of its inputs changes,
-not their dates.
+layout. Run 008 took 156 minutes on 8 threads, 77 of them in detailed
+routing and 38 in the sign-off run. A stage is redone when the content of
+its inputs changes, not their dates.
 
 | Target | What it does |
 |---|---|
@@ -195,7 +205,7 @@ not their dates.
 | `make floorplan` | constants swept to ties, L-shaped outline, banks on the strap phase, pins, taps, power grid |
 | `make place` | scan flops, global placement, chains stitched by placement |
 | `make resize`, `cts`, `grt`, `route`, `final`, `gds` | the layout stages, each from the database of the one before |
-| `make eco`, `eco-gds` | slew, setup and hold repair on the routed database, incremental routing, the final report and GDS (variant `base-eco`) |
+| `make eco`, `eco-gds` | repair on the routed database: threshold-voltage swaps first, then buffering with incremental routing for what swaps cannot mend; the final report and GDS (variant `base-eco`) |
 | `make views` | hand-off views of the final database |
 | `make signoff` | every stage, the views, the whole sign-off run and the own scripts |
 | `make own-checks` | the own scripts on the final layout |
@@ -209,6 +219,10 @@ not their dates.
 | `make model` | model self-checks and the reciprocal table check |
 | `make function` | sign-off function checks |
 | `make early` | sign-off early checks on the placed database |
+| `make clock-insertion` | clock insertion delay and skew at SS and FF, one corner a session |
+| `make lef-figures` | outline, pins and supply straps of the LEF view |
+| `make hold-buffers` | hold buffers by path class after the tree and in the final layout |
+| `make check-views` | the timing models against the block's own port timing |
 | `make own-checks-fail` | each own check run once on a bad input, which it must fail |
 | `make picture` | the layout picture of this page, from the final GDS (KLayout) |
 
