@@ -187,6 +187,22 @@ before it in the chain:
                                  0.0054    0.2138   library hold time
                                            0.0076   slack (MET)
 
+``make signoff`` was then called once more in the clone, at commit
+5361916 (documents only after 467e7c1), on the same build folder. No stage
+was redone, since no input's content had changed. The views were written
+again, and the sign-off run and the own scripts followed:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   SIGNOFF PASS tvu: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+   8 passed, 0 failed      (reset simulation)
+   32 passed, 0 failed     (fixed latencies and SLVT share)
+   9 passed, 0 failed      (scan shift)
+
+The call took 48 minutes and exited with 0; ``runs/signoff.csv`` was
+written again unchanged.
+
 6. Not checked
 ==============
 

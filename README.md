@@ -83,6 +83,12 @@ and `record` 17 of 17 among them. Its figures equal those of run 008's own
 sign-off run, which failed only `rebuilt` because the committed models were
 then still run 007's. The figures in this file agree with both runs.
 
+`make signoff` was then called once more, from a clean checkout of
+commit 5361916 on the same build folder: no stage was redone, since no
+input's content had changed, and the views, the whole sign-off run and the
+own scripts ended `SIGNOFF PASS tvu: 28 passed` with every own script
+passing and `runs/signoff.csv` unchanged (48 minutes, exit 0).
+
 What stays open: the items under Status below. None of them is a sign-off
 item.
 
