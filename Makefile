@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-FLOOR_SCRIPTS := flow/floorplan.tcl flow/constants.tcl flow/macros.tcl flow/halos.tcl flow/pins.tcl flow/pdn.tcl
+FLOOR_SCRIPTS := flow/floorplan.tcl flow/constants.tcl flow/macros.tcl flow/halos.tcl flow/pins.tcl flow/pdn.tcl flow/m8_straps.tcl
 PLACE_SCRIPTS := flow/scan.tcl
 CTS_SCRIPTS   := flow/cts.tcl flow/post_cts.tcl
 FINAL_SCRIPTS := flow/final.tcl
@@ -265,14 +265,20 @@ NETLIST_DB ?= $(RESULTS)/3_3_place_gp.odb
 check-latency:
 	NETLIST_DB=$(NETLIST_DB) openroad -no_init -no_splash -exit scripts/check_latency.tcl
 
-# The specification's per-lane table (doc/lane_table.rst) is generated here
-# and names RUN_NAME as its source.
-RUN_NAME ?= the run of commit $(shell git rev-parse --short HEAD 2>/dev/null)
+# The specification's per-lane table is built here from the final database
+# and copied into doc/ by lane-table-commit, which names RUN_NAME as its
+# source.
+RUN_NAME ?= the final database
 lane-table:
 	openroad -python -no_splash scripts/lane_lengths.py $(FINAL)/6_final.odb build/lane_lengths.txt
 	ROUTED_DB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef LENGTHS=build/lane_lengths.txt \
 		TABLE=build/lane_table.txt openroad -no_init -no_splash -exit scripts/lane_table.tcl
 	NETLIST_DB=$(FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/check_latency.tcl > build/lane_latency.log
+	python3 scripts/lane_table_rst.py build/lane_table.txt build/lane_latency.log "$(RUN_NAME)" build/lane_table.rst
+
+.PHONY: lane-table-commit
+lane-table-commit:
+	test -f build/lane_table.txt -a -f build/lane_latency.log
 	python3 scripts/lane_table_rst.py build/lane_table.txt build/lane_latency.log "$(RUN_NAME)" doc/lane_table.rst
 
 # ---------------------------------------------------------------------------

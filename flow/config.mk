@@ -76,6 +76,15 @@ export TVU_STRAP_WIDTH        = 1.6
 export TVU_STRAP_PITCH        = 12.0
 export TVU_STRAP_OFFSET       = 2.0
 
+# M8 supply straps, drawn over a rail of their own net after the grid
+# generator: the first on the rail of this index above the lowest, one
+# every TVU_M8_RAILS rails for each net, the other net's half way between.
+export POST_PDN_TCL           = flow/m8_straps.tcl
+export TVU_M8_WIDTH           = 0.24
+export TVU_M8_CLEARANCE       = 0.12
+export TVU_M8_RAILS           = 46
+export TVU_M8_FIRST_RAIL      = 11
+
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 

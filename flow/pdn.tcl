@@ -17,9 +17,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 
 # Signals own M3 to M7, over the centre too, so the straps sit above them
-# and reach the rails through narrow via stacks. Horizontal M8 straps run
-# parallel to the rails, and pdngen then fails to repair the bands between
-# them (PDN-0179), so the grid carries M9 alone.
+# and reach the rails through narrow via stacks. pdngen builds the M9
+# straps and the stacks; horizontal M8 straps in this grid stop it with
+# PDN-0179, so they are drawn after it (flow/m8_straps.tcl).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

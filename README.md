@@ -42,7 +42,7 @@ that build at commit 467e7c1. Runs are recorded in `runs/`.
 | Line and branch coverage | at least 90% | 99.5% of lines, 98.0% of branches | sign-off coverage, run 008 |
 | Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 95.0%; 3 survivors change no output (below) | sign-off mutants, run 008 |
 | Synthesized cells (limit 1.5 x 100,000) | at most 150,000 | 98,300 (90,740 without buffers and ties) | sign-off size, run 008 |
-| Placed cells (planned about 50,000) | about 50,000 | 102,932 | sign-off placement, run 008 |
+| Placed cells | about 108,000 planned (specification, section 1.3; the first estimate was 50,000) | 102,932 | sign-off placement, run 008 |
 | Bounding box, notch | frozen | 256.932 x 160.650 um, notch 102.762 x 72.360 um, vertices as frozen | `make check-floorplan`, run 008 |
 | Utilization over the L | 47% at freeze | 46.2% at the floorplan, 49.9% placed | `make check-floorplan`, run 008 |
 | Global route overflow | 0 | 0 | global route, run 008 |
@@ -69,7 +69,7 @@ that build at commit 467e7c1. Runs are recorded in `runs/`.
 
 ## Release 1.0
 
-Release 1.0 is commit 467e7c1, tagged `v1.0`. It contains the frozen RTL,
+Release 1.0 is commit 467e7c1. It contains the frozen RTL,
 the testbench, the reference model and cases, the flow and constraints, the
 sign-off configuration with an empty pending list, the committed LEF and
 timing models of run 008 (`views/`), the integration notes and the run
