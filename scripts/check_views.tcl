@@ -6,20 +6,22 @@
 #   CHECK_DB         the database the views were written from (6_final.odb)
 #   CHECK_SPEF       its extracted parasitics
 #   CHECK_CORNER     SS or FF
-#   CHECK_VIEWS      the folder that holds tvu_<corner>.lib
+#   CHECK_VIEWS      the folder that holds tvu_<corner>.lib and
+#                    tvu_<corner>_early.lib
 #   CHECK_OUT        the folder of the table (check_views_<corner>.txt)
 #   CHECK_TOLERANCE  ps, 3 unless given
 #   CHECK_LOADS      external loads on the outputs in fF, the SDC's and 16
 #                    unless given
 #   CHECK_GROUPS     the groups to compare, all unless given
-#   CHECK_FAULT      set to 1 for the fail test: the model is read from a
-#                    copy with obs_valid's setup moved by 20 ps, trk_ready's
-#                    hold arc taken out and trk_valid's rising clock to
-#                    output table moved by 10 ps
-# Exits 1 when a group's model and block figures differ by more than the
-# tolerance on any pin, or when an arc is missing on either side. The
-# earliest arrival at an output is a named limitation of the model, printed
-# as such and not counted as a miss (see the comparison below).
+#   CHECK_FAULT      set to 1 for the fail test: the models are read from
+#                    copies with obs_valid's setup moved by 20 ps,
+#                    trk_ready's hold arc taken out, trk_valid's latest
+#                    rising clock to output moved by 10 ps and obs_ready's
+#                    earliest clock to output moved by 10 ps
+# The models are read by OpenSTA (scripts/chip_timer.tcl) as a chip's timer
+# reads them, the late one with -max and the early one with -min. Exits 1
+# when a group's model and block arrival or constraint differ by more than
+# the tolerance on any pin, or when an arc is missing on either side.
 
 foreach name {CHECK_DB CHECK_SPEF CHECK_CORNER CHECK_VIEWS CHECK_OUT} {
     if {![info exists ::env($name)]} {
@@ -89,29 +91,39 @@ set loads [expr {[info exists ::env(CHECK_LOADS)] ? $::env(CHECK_LOADS) : [list 
 # The timer reduces each net's parasitics once, with the port load of that
 # moment, and keeps that reduction through a later set_load. The SPEF is
 # read after the load is set, and read again for each further load.
-set_load [lindex $loads 0] [all_outputs]
-read_spef $::env(CHECK_SPEF)
-
-# ---------------------------------------------------------------------------
-# Model
-# ---------------------------------------------------------------------------
-
-set model $::env(CHECK_VIEWS)/tvu_$corner.lib
-if {![file exists $model]} {
-    error "check_views: no model $model"
+proc load_outputs {load} {
+    set_load $load [all_outputs]
+    read_spef $::env(CHECK_SPEF)
+    set ::block_figures [dict create]
 }
-set model_text [read [open $model]]
+load_outputs [lindex $loads 0]
 
-# The fail test's copy: one setup arc and one output table moved, one hold
-# arc removed.
-if {$fault} {
+# ---------------------------------------------------------------------------
+# Models
+# ---------------------------------------------------------------------------
+
+set late $::env(CHECK_VIEWS)/tvu_$corner.lib
+set early $::env(CHECK_VIEWS)/tvu_${corner}_early.lib
+foreach model [list $late $early] {
+    if {![file exists $model]} {
+        error "check_views: no model $model"
+    }
+}
+set late_text [read [open $late]]
+set early_text [read [open $early]]
+
+# The fail test's copies: one setup arc, one latest and one earliest clock
+# to output table moved, one hold arc removed. The input arcs are edited in
+# both models, because the chip takes setup from the late model and hold
+# from the early one.
+proc fault_copy {text shifted} {
     set moved 0
     set lines {}
     set held {}
     set pin ""
     set type ""
     set table ""
-    foreach line [split $model_text "\n"] {
+    foreach line [split $text "\n"] {
         regexp {^\s*pin\("([^"]+)"\)} $line -> pin
         regexp {^\s*timing_type\s*:\s*(\S+);} $line -> type
         regexp {^\s*(\w+)\(template} $line -> table
@@ -130,94 +142,62 @@ if {$fault} {
             set line "$head[format %.5f [expr {$value + 20.0}]]$tail"
             incr moved
         }
-        if {$pin eq "trk_valid" && $table eq "cell_rise" &&
+        if {[dict exists $shifted $pin] && $table in [dict get $shifted $pin] &&
             [regexp {^(\s*values\(")([-0-9.,]+)("\);)$} $line -> head values tail]} {
-            set shifted {}
-            foreach value [split $values ,] {
-                lappend shifted [format %.5f [expr {$value + 10.0}]]
-                incr moved
-            }
-            set line "$head[join $shifted ,]$tail"
+            set shifted_values [lmap value [split $values ,] {format %.5f [expr {$value + 10.0}]}]
+            set line "$head[join $shifted_values ,]$tail"
+            incr moved [llength $shifted_values]
         }
         lappend lines $line
     }
-    set model $out/tvu_${corner}_fault.lib
-    set channel [open $model w]
-    puts -nonewline $channel [join $lines "\n"]
-    close $channel
-    set model_text [read [open $model]]
-    puts "check_views: fault copy $model, $moved values moved, trk_ready hold removed"
+    return [list [join $lines "\n"] $moved]
 }
 
-# pin -> {check {related rise fall}}, with rise and fall as scalars for the
-# constraints and as {index values} tables for clock to output. An output's
-# own capacitance is its internal net, which a timer adds to the chip's load
-# before it reads the table.
-set arcs [dict create]
-set pin_caps [dict create]
-set pin ""
-set inside 0
+if {$fault} {
+    lassign [fault_copy $late_text {trk_valid cell_rise}] late_text late_moved
+    lassign [fault_copy $early_text {obs_ready {cell_rise cell_fall}}] early_text early_moved
+    set late $out/tvu_${corner}_fault.lib
+    set early $out/tvu_${corner}_early_fault.lib
+    foreach model [list $late $early] text [list $late_text $early_text] {
+        set channel [open $model w]
+        puts -nonewline $channel $text
+        close $channel
+    }
+    puts "check_views: fault copies $late ($late_moved values moved) and $early ($early_moved values moved), trk_ready hold removed"
+}
+
+# Arcs of a kind the comparison does not know are misses.
 set model_notes {}
-foreach line [split $model_text "\n"] {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        continue
-    }
-    if {!$inside && [regexp {^\s*capacitance\s*:\s*([-0-9.eE]+);} $line -> capacitance]} {
-        dict set pin_caps $pin $capacitance
-        continue
-    }
-    if {[regexp {^\s*timing\(\)} $line]} {
-        set timing [dict create]
-        set inside 1
-        continue
-    }
-    if {!$inside} {
-        continue
-    }
-    if {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
-        dict set timing related $related
-    } elseif {[regexp {timing_type\s*:\s*(\S+);} $line -> type]} {
-        dict set timing type $type
-    } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
-        set current $table
-    } elseif {[regexp {index_1\("([^"]+)"\)} $line -> index]} {
-        dict set timing $current index [split [string map {" " ""} $index] ,]
-    } elseif {[regexp {values\("([^"]+)"\)} $line -> values]} {
-        dict set timing $current values [split [string map {" " ""} $values] ,]
-    } elseif {[regexp {^      \}$} $line]} {
-        set inside 0
-        set type [dict get $timing type]
-        set known {setup_rising setup hold_rising hold rising_edge output}
-        if {$type in {min_clock_tree_path max_clock_tree_path}} {
-            continue
-        }
-        if {![dict exists $known $type]} {
-            lappend model_notes "$pin has a $type arc"
-            continue
-        }
-        set check [dict get $known $type]
-        if {$check eq "output"} {
-            # one table for both the latest and the earliest arrival
-            dict set arcs $pin max [list [dict get $timing related] [dict get $timing cell_rise] [dict get $timing cell_fall]]
-            dict set arcs $pin min [dict get $arcs $pin max]
-            dict set arcs $pin min_is_max 1
-        } else {
-            dict set arcs $pin $check [list [dict get $timing related] \
-                [lindex [dict get $timing rise_constraint values] 0] \
-                [lindex [dict get $timing fall_constraint values] 0]]
+foreach model [list $late $early] text [list $late_text $early_text] {
+    set pin ""
+    foreach line [split $text "\n"] {
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        if {[regexp {timing_type\s*:\s*(\S+);} $line -> type] &&
+            $type ni {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path}} {
+            lappend model_notes "$pin has a $type arc in [file tail $model]"
         }
     }
 }
 
-# Linear in the load, as the timer reads the table.
-proc at_load {table load} {
-    set index [dict get $table index]
-    set values [dict get $table values]
-    set last [expr {[llength $index] - 2}]
-    for {set i 0} {$i < $last && [lindex $index [expr {$i + 1}]] < $load} {incr i} {}
-    lassign [lrange $index $i [expr {$i + 1}]] x0 x1
-    lassign [lrange $values $i [expr {$i + 1}]] y0 y1
-    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+# The early model is the late one with other clock to output tables, so any
+# other line that differs is a miss.
+set late_lines [split $late_text "\n"]
+set early_lines [split $early_text "\n"]
+if {[llength $late_lines] != [llength $early_lines]} {
+    lappend model_notes "the early model has [llength $early_lines] lines, the late one [llength $late_lines]"
+} else {
+    set type ""
+    set differ 0
+    foreach late_line $late_lines early_line $early_lines {
+        regexp {timing_type\s*:\s*(\S+);} $late_line -> type
+        if {$late_line eq $early_line} continue
+        if {$type in {rising_edge falling_edge} && [regexp {^\s*values\(} $late_line]} continue
+        if {[regexp {^library \(|^\s*comment\s*:} $late_line]} continue
+        incr differ
+    }
+    if {$differ > 0} {
+        lappend model_notes "the early model differs from the late one in $differ lines outside the clock to output tables"
+    }
 }
 
 # ---------------------------------------------------------------------------
@@ -226,8 +206,17 @@ proc at_load {table load} {
 
 # Setup and hold as the model states them: the data delay from the port
 # against the capture clock's latency, with the library margin. Clock to
-# output is the arrival at the port from the clock edge at its pin.
+# output is the arrival at the port from the clock edge at its pin, with
+# the transition there.
 proc block_figure {pin check edge clock} {
+    set key [list $pin $check $edge $clock]
+    if {![dict exists $::block_figures $key]} {
+        dict set ::block_figures $key [time_block $pin $check $edge $clock]
+    }
+    return [dict get $::block_figures $key]
+}
+
+proc time_block {pin check edge clock} {
     set port [get_ports $pin]
     set side [dict get {setup max hold min max max min min} $check]
     if {$check in {setup hold}} {
@@ -243,7 +232,8 @@ proc block_figure {pin check edge clock} {
     set end [lindex $ends 0]
     set path [$end path]
     if {$check in {max min}} {
-        return [list $clock [expr {[$end data_arrival_time] * 1e12}]]
+        set slew [[$end vertex] slew $edge $side]
+        return [list $clock [expr {[$end data_arrival_time] * 1e12}] [expr {$slew * 1e12}]]
     }
     if {![$end is_check] && ![$end is_path_delay]} {
         return {}
@@ -255,7 +245,7 @@ proc block_figure {pin check edge clock} {
     } else {
         set value [expr {$latency - $delay + [$end margin]}]
     }
-    return [list [get_name [$end target_clk]] [expr {$value * 1e12}]]
+    return [list [get_name [$end target_clk]] [expr {$value * 1e12}] -]
 }
 
 # ---------------------------------------------------------------------------
@@ -289,7 +279,14 @@ set groups [list \
     [list presetn       pclk {setup}      presetn] \
     [list scan_en       {}   {}           scan_en] \
 ]
-set check_names {setup setup hold hold max {clock to output, max} min {clock to output, min}}
+set check_names {
+    setup          setup
+    hold           hold
+    max            {clock to output, max}
+    min            {clock to output, min}
+    max_transition {transition, max}
+    min_transition {transition, min}
+}
 
 # Every signal port is in exactly one group.
 set grouped {}
@@ -312,37 +309,86 @@ if {[llength $grouped] != [llength [lsort -unique $grouped]]} {
 }
 
 # ---------------------------------------------------------------------------
+# Models as the chip's timer reads them
+# ---------------------------------------------------------------------------
+
+set timer_pins $out/chip_timer_$corner.pins
+set channel [open $timer_pins w]
+foreach clock {clk pclk} {
+    puts $channel "$clock clock [get_property [get_clocks $clock] period]"
+}
+foreach group $groups {
+    lassign $group name clock checks ports
+    foreach pin $ports {
+        set direction [string tolower [[[ord::get_db_block] findBTerm $pin] getIoType]]
+        puts $channel "$pin $direction [expr {$clock eq "" ? "-" : $clock}]"
+    }
+}
+close $channel
+
+set timer_table $out/chip_timer_$corner.txt
+set timer_log $out/chip_timer_$corner.log
+file delete $timer_table
+set ::env(TIMER_LATE) $late
+set ::env(TIMER_EARLY) $early
+set ::env(TIMER_PINS) $timer_pins
+set ::env(TIMER_LOADS) $loads
+set ::env(TIMER_OUT) $timer_table
+if {[catch {exec sta -no_init -no_splash -exit scripts/chip_timer.tcl >& $timer_log}] ||
+    ![file exists $timer_table] || ![catch {exec grep -q {^Error} $timer_log}]} {
+    error "check_views: the chip timer failed, see $timer_log"
+}
+
+# {pin check edge load} -> {clock value transition}, load "-" for the inputs
+set model_figures [dict create]
+set channel [open $timer_table]
+while {[gets $channel row] >= 0} {
+    lassign $row pin check edge load clock value slew
+    dict set model_figures [list $pin $check $edge $load] [list $clock $value $slew]
+}
+close $channel
+
+proc model_figure {pin check edge load} {
+    set key [list $pin $check $edge $load]
+    if {![dict exists $::model_figures $key]} {
+        return {}
+    }
+    return [dict get $::model_figures $key]
+}
+
+# ---------------------------------------------------------------------------
 # Comparison
 # ---------------------------------------------------------------------------
 
 # worst of a check over pins and edges: the largest setup and hold
-# requirement and output delay, the smallest output delay for min
+# requirement, output delay and transition, the smallest output delay for
+# min
 proc worse {check a b} {
     if {$a eq ""} { return $b }
     if {$b eq ""} { return $a }
     return [expr {$check eq "min" ? min($a, $b) : max($a, $b)}]
 }
 
-set limitations 0
 set only [expr {[info exists ::env(CHECK_GROUPS)] ? $::env(CHECK_GROUPS) : ""}]
 set rows {}
 foreach pass_load $loads {
   if {$pass_load ne [lindex $loads 0]} {
-      set_load $pass_load [all_outputs]
-      read_spef $::env(CHECK_SPEF)
+      load_outputs $pass_load
   }
   set group_index -1
   foreach group $groups {
     incr group_index
     lassign $group name clock checks ports
     if {$only ne "" && $name ni $only} continue
-    set considered [expr {[lsearch -exact {max min} [lindex $checks 0]] >= 0 ? {max min} : {setup hold}}]
-    set load [expr {$considered eq {max min} ? $pass_load : "-"}]
-    if {$load eq "-" && $pass_load ne [lindex $loads 0]} continue
+    set output [expr {[lindex $checks 0] in {max min}}]
+    set considered [expr {$output ? {max min max_transition min_transition} : {setup hold}}]
+    set load [expr {$output ? $pass_load : "-"}]
+    if {!$output && $pass_load ne [lindex $loads 0]} continue
     foreach check $considered {
         set key [list $group_index [lsearch -exact $considered $check] [lsearch -exact $loads $pass_load]]
-        set expected [expr {$check in $checks}]
-        set from_max 0
+        set side [lindex [split $check _] 0]
+        set transition [string match *_transition $check]
+        set expected [expr {$side in $checks}]
         set model_worst ""
         set block_worst ""
         set worst_pin ""
@@ -350,21 +396,23 @@ foreach pass_load $loads {
         set untimed 0
         set missing {}
         foreach pin $ports {
-            set model_arc [expr {[dict exists $arcs $pin $check] ? [dict get $arcs $pin $check] : ""}]
-            set block_rise [block_figure $pin $check rise $clock]
-            set block_fall [block_figure $pin $check fall $clock]
+            set model_rise [model_figure $pin $side rise $load]
+            set model_fall [model_figure $pin $side fall $load]
+            set block_rise [block_figure $pin $side rise $clock]
+            set block_fall [block_figure $pin $side fall $clock]
+            set found [lsearch -all -not -exact [list $model_rise $model_fall $block_rise $block_fall] {}]
             if {!$expected} {
-                if {$model_arc ne "" || $block_rise ne "" || $block_fall ne ""} {
+                if {[llength $found] > 0} {
                     lappend missing "$pin timed"
                 }
                 continue
             }
             # unread inputs and constant outputs have no arc in either view
-            if {$model_arc eq "" && $block_rise eq "" && $block_fall eq ""} {
+            if {[llength $found] == 0} {
                 incr untimed
                 continue
             }
-            if {$model_arc eq ""} {
+            if {$model_rise eq "" || $model_fall eq ""} {
                 lappend missing "$pin no model arc"
                 continue
             }
@@ -372,20 +420,16 @@ foreach pass_load $loads {
                 lappend missing "$pin no block path"
                 continue
             }
-            lassign $model_arc related model_rise model_fall
-            if {$check in {max min}} {
-                set pin_cap [expr {[dict exists $pin_caps $pin] ? [dict get $pin_caps $pin] : 0.0}]
-                set model_rise [at_load $model_rise [expr {$pin_cap + $load}]]
-                set model_fall [at_load $model_fall [expr {$pin_cap + $load}]]
-            }
-            if {$check eq "min" && [dict exists $arcs $pin min_is_max]} {
-                set from_max 1
-            }
-            foreach model_value [list $model_rise $model_fall] block [list $block_rise $block_fall] {
-                lassign $block block_clock block_value
-                if {$related ne $clock || $block_clock ne $clock} {
-                    lappend missing "$pin related to $related in the model, $block_clock in the block"
+            foreach model [list $model_rise $model_fall] block [list $block_rise $block_fall] {
+                lassign $model model_clock model_value model_slew
+                lassign $block block_clock block_value block_slew
+                if {$model_clock ne $clock || $block_clock ne $clock} {
+                    lappend missing "$pin related to $model_clock in the model, $block_clock in the block"
                     continue
+                }
+                if {$transition} {
+                    set model_value $model_slew
+                    set block_value $block_slew
                 }
                 set model_worst [worse $check $model_worst $model_value]
                 set block_worst [worse $check $block_worst $block_value]
@@ -412,15 +456,8 @@ foreach pass_load $loads {
         if {[llength $missing] > 0} {
             set status "missing: [lindex $missing 0][expr {[llength $missing] > 1 ? " and [expr {[llength $missing] - 1}] more" : ""}]"
             incr misses
-        } elseif {$worst_diff > $tolerance && $from_max} {
-            # write_timing_model gives each output its latest arrival only,
-            # and no option of it writes the earliest. The row stays in the
-            # table with its offset, under the name the integration notes
-            # give it. Only a model later than the block is that case; a
-            # model earlier than the block is a miss. A wrong table still
-            # fails the max row of the output.
-            set status "limitation: latest arrival only"
-            incr limitations
+        } elseif {$transition} {
+            set status "reported"
         } elseif {abs($worst_diff) > $tolerance} {
             set status "miss"
             incr misses
@@ -451,9 +488,10 @@ set rows [lmap row [lsort -command by_key $rows] {lrange $row 1 end}]
 set table $out/check_views_$corner.txt
 set channel [open $table w]
 puts $channel "# check_views_$corner.txt : generated by scripts/check_views.tcl"
-puts $channel "# model [file normalize $model]"
+puts $channel "# models [file normalize $late] (-max) and [file normalize $early] (-min), read by OpenSTA as a chip's timer (scripts/chip_timer.tcl)"
 puts $channel "# block [file normalize $::env(CHECK_DB)] with [file normalize $::env(CHECK_SPEF)], flow/tvu_func.sdc (func)"
-puts $channel "# ps, both sides without derates; outputs at the external loads in fF, the model read at its pin capacitance plus the load; tolerance $tolerance ps on every pin and edge"
+puts $channel "# ps, both sides without derates; outputs at the external loads in fF, to which the timer adds the model's pin capacitance; tolerance $tolerance ps on every pin and edge of the arrivals, setup and hold"
+puts $channel "# transitions are reported and not judged: the model gives the output buffer's own transition on a lumped load, the block the transition at the port after its wire"
 set header {group corner check load model block difference {timed pins} {worst pin difference} status}
 set line [format "%-14s %-6s %-24s %5s %8s %8s %10s %10s  %-26s %s" {*}$header]
 puts $channel $line
@@ -463,16 +501,13 @@ foreach row $rows {
     puts $channel $line
     puts $line
 }
-if {$limitations > 0} {
-    lappend notes "limitation: the model has one clock to output table an output, the latest arrival, so the earliest arrival is not in it (Chumphon-TVU integration notes, section 8.4)"
-}
 foreach note $notes {
     puts $channel "# $note"
     puts "check_views: $note"
 }
 close $channel
 
-puts "check_views: $corner, [llength $rows] rows, $misses misses, $limitations named limitations, table $table"
+puts "check_views: $corner, [llength $rows] rows, $misses misses, table $table"
 if {$misses > 0} {
     puts "check_views: FAIL"
     exit 1

@@ -7,8 +7,10 @@
 #   VIEW_SPEF    its extracted parasitics (6_final.spef)
 #   VIEW_CORNER  SS or FF
 #   VIEW_OUT     the folder of the views
-# Writes tvu_<corner>.lib. At SS it also writes the netlist, the abstract LEF
-# as OpenROAD writes it (scripts/shape_lef.py gives it the L), and the SDC.
+# Writes tvu_<corner>.lib, which scripts/early_model.tcl copies into the
+# model of the earliest arrival. At SS it also writes the netlist, the
+# abstract LEF as OpenROAD writes it (scripts/shape_lef.py gives it the L),
+# and the SDC.
 # Each corner needs a session of its own: with both corners loaded, the fast
 # model would take the slow clock-to-output delays.
 

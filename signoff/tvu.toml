@@ -117,3 +117,11 @@ built     = "build/views/tvu_SS.lib"
 [[rebuilt]]
 committed = "views/tvu_FF.lib"
 built     = "build/views/tvu_FF.lib"
+
+[[rebuilt]]
+committed = "views/tvu_SS_early.lib"
+built     = "build/views/tvu_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/tvu_FF_early.lib"
+built     = "build/views/tvu_FF_early.lib"
