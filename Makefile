@@ -330,10 +330,17 @@ own-checks:
 # Layout and placement pictures (generated, committed)
 # ---------------------------------------------------------------------------
 
-.PHONY: picture placement-picture
+.PHONY: picture placement-picture grid-picture
 
 picture:
 	$${PYTHON_EXE:-python3} scripts/picture.py $(FINAL)/6_final.gds doc/images/routed.png
+
+# The supply straps on M8 and M9, the whole die and a box at the west edge
+GRID_DETAIL ?= 0 40 30 60
+
+grid-picture:
+	$${PYTHON_EXE:-python3} scripts/grid_picture.py $(FINAL)/6_final.gds \
+		doc/images/grid.png doc/images/grid_detail.png $(GRID_DETAIL)
 
 placement-picture:
 	openroad -python -no_splash scripts/placement_picture.py $(RESULTS)/3_place.odb doc/images/placed.png
