@@ -367,6 +367,22 @@ own-checks-fail:
 	bash scripts/own_checks_fail.sh
 
 # ---------------------------------------------------------------------------
+# Block-level proofs for the surviving mutants (not in CI, about 30 minutes)
+# ---------------------------------------------------------------------------
+
+.PHONY: prove-mutants prove-mutants-bad
+
+prove-mutants:
+	bash scripts/prove_mutants.sh
+
+# A patch that inverts trk_valid, which the proof must report as failed.
+prove-mutants-bad:
+	mkdir -p build
+	PROVE_DIR=build/prove_mutants_bad bash scripts/prove_mutants.sh --bad > build/prove_mutants_bad.log 2>&1; \
+		test $$? -eq 1 || { echo "prove-mutants-bad: the proof did not fail"; exit 1; }
+	grep 'prove_mutants: bad_trk_valid_inverted FAILED' build/prove_mutants_bad.log
+
+# ---------------------------------------------------------------------------
 # Clock insertion delay and skew of the final layout
 # ---------------------------------------------------------------------------
 
