@@ -17,11 +17,14 @@ for the tracker's line buffers. The ports, fields and registers are given in
 the interface specification, and the arithmetic and schedule in the block
 specification.
 
-Every figure below comes from run 008, ``make signoff`` from a clean clone
-of commit 4e2a21a, and names the sign-off check, script or make target that
-made it. The block is signed off: the release run on that build at commit
-467e7c1 ended SIGNOFF PASS, with the LEF and timing models of run 008
-committed and held to a fresh build.
+Every figure below names the run and the sign-off check, script or make
+target that made it. Sections 4 and 8 give run 009, ``make signoff`` from a
+clean clone of commit 13941b3, whose grid has the M8 straps, and the
+timing models written from it. The other sections give run 008, ``make
+signoff`` from a clean clone of commit 4e2a21a, whose layout below M8 run
+009 repeats (the same routing iterations, wire length and via count).
+Release 1.0, judged by the release run on run 008's build at commit
+467e7c1, is signed off. The release run of 1.1 has not been made.
 
 2. Outline
 ==========
@@ -132,9 +135,12 @@ budgets that allow routes across the die (section 6).
 --------------------------
 
 The supply pins are the block's M9 straps, which run north and south over
-the full height of each arm. They are given in the following table (LEF
-and final DEF of run 008 read by ``make lef-figures``, grid script of the
-flow).
+the full height of each arm. Under them, M8 straps run east and west, each
+over one M2 rail of its own net, and join the M9 straps of that net through
+the rails' via stacks at every crossing (``doc/images/grid.png``, ``make
+grid-picture``). The grid is given in the following table (LEF and final
+DEF of run 008 read by ``make lef-figures``, floorplan log and sign-off
+``ir`` of run 009).
 
 ======================= =======================================================
 Item                    Value
@@ -145,18 +151,25 @@ Strap width             1.6 um
 Pitch                   12 um for each net, ``VDD`` and ``VSS`` alternating every 6 um
 Extent, west arm        y = 1.04 to 159.61 um (straps left of x = 152.28 um)
 Extent, under the notch y = 1.04 to 87.29 um (straps from x = 152.28 um on)
+M8 straps              49 segments, 0.24 um wide, east and west over their own net's rails,
+                        every 12.42 um for each net, ``VDD`` and ``VSS`` 6.21 um apart,
+                        joined to M9 at 191 ``VDD`` and 204 ``VSS`` stacks
 Lower layers            via stacks to the M2 rails and to the SRAMs' M4 pins,
-                        cuts 0.34 um apart (no M8 straps, and the DEF has
-                        supply stripes on M9 only)
+                        cuts 0.34 um apart
 Static IR drop, ``VDD`` 1.20% (8.42 mV) at ``clkbuf_leaf_304_clk_regs`` (152.064, 105.03) um
 Static IR drop, ``VSS`` 1.60% (11.2 mV) at ``clkbuf_leaf_450_clk_regs`` (238.248, 41.04) um
 Drop limit              3% on each rail
 ======================= =======================================================
 
-The drops are those of the sign-off check ``ir`` of run 008 (items
+The drops are those of the sign-off check ``ir`` of run 009 (items
 ``drop/VDD`` and ``drop/VSS``), static, with ideal supplies on every M9 pin
 shape and 1.5 mW taken for each SRAM (``power.macro_mw`` of the sign-off
-limits).
+limits). They equal those of run 008, whose grid had no M8 straps, to the
+last digit, at the same two cells. With every M9 strap held at its supply,
+the drop lies in the M2 rails and the stacks, and the M8 straps, which join
+points that the M9 straps already hold, carry almost no current. They
+would share current between M9 straps if the chip fed the block from fewer
+points, a case that no run has measured.
 
 4.2 Connection to the chip's grid
 ---------------------------------
@@ -174,8 +187,10 @@ each pin. The LEF leaves ``Pad`` unobstructed, because the block has no
 shape on it (``make lef-figures`` finds no wire or via on ``Pad`` in the
 final DEF of run 008). On M9 the obstruction is cut back 1.0 um from every
 supply pin shape, the M9 spacing of the technology LEF for wide straps with
-a long parallel run, and it covers the rest of the L. M8 stays obstructed over the whole L, because
-it carries the landing pads of the via stacks under every strap.
+a long parallel run, and it covers the rest of the L. M8 stays obstructed
+over the whole L, because it carries the M8 straps and the landing pads of
+the via stacks. The M8 straps are not pins, so the LEF of run 009 equals
+that of run 008.
 
 5. Clocks and resets
 ====================
@@ -325,7 +340,8 @@ timing model in an OpenROAD session of its own so that the corners' delays
 never mix. ``make views`` takes the final database of the ECO variant
 (``base-eco``) and the flow's extraction of it, so the views are rebuilt by
 ``make eco eco-gds views`` after the routed stages, or by ``make signoff``
-from a clean checkout. The views of run 008 were written in the second way.
+from a clean checkout. The views of run 009 were written by ``make views``
+on the final database of run 009.
 The models are then compared with the block by ``make check-views``
 (``scripts/check_views.tcl``, one session a corner, section 8.3). The views
 are listed in the following table.
@@ -336,11 +352,22 @@ File                   Contents
 ``tvu.lef``            abstract: pins, obstructions clipped to the L, the L on ``OVERLAP``
 ``tvu_SS.lib``         timing model at SS (0.63 V, 100 C), function mode, propagated clocks
 ``tvu_FF.lib``         timing model at FF, function mode, propagated clocks
+``tvu_SS_early.lib``   timing model at SS with the earliest clock to output
+``tvu_FF_early.lib``   timing model at FF with the earliest clock to output
 ``tvu.v``              netlist without fill, decap and tap cells
 ``tvu.spef``           the flow's extracted parasitics
 ``tvu.sdc``            constraints of both modes, the mode chosen by ``::SIGNOFF_MODE``
 ``tvu.gds``            the layout
 ====================== ==============================================================
+
+Each corner has two timing models. ``tvu_<corner>.lib`` is written by
+OpenROAD's ``write_timing_model`` and holds the latest arrival at each
+output. ``tvu_<corner>_early.lib`` is written from it by
+``scripts/early_model.tcl`` and differs only in its clock to output tables,
+which hold the earliest arrival and its transition at the same index loads.
+For these tables the block is timed with the nets from the output buffers to
+the pins read without parasitics, and each output is loaded with each index
+capacitance in turn. Both models have the same setup and hold constraints.
 
 8.2 SRAM model
 --------------
@@ -350,8 +377,8 @@ sign-off use it at SS and FF with a 10% derate (0.90 early, 1.10 late) on its
 cell delays. Every figure that rests on it is an estimate. These are the
 paths that start or end at a bank, the minimum-period check at the bank
 clock (0.784 ns of margin at every corner in the sign-off check ``slack`` of
-run 008, from the one view) and the SRAM share of the power (31.4 of 68.9 mW
-in the sign-off check ``power`` of run 008, workload at TT).
+run 009, from the one view) and the SRAM share of the power (31.4 of 68.9 mW
+in the sign-off check ``power`` of run 009, workload at TT).
 
 8.3 Models against the block
 ----------------------------
@@ -361,173 +388,90 @@ load on the outputs, because the chip applies its own derates to the
 model's arcs and loads each output with its own net. A timer that reads a
 model adds the output pin's capacitance, which is the block's internal net
 from the output buffer to the pin, to the chip's load before it reads the
-clock to output table. In ``tvu_SS.lib`` of run 008 that capacitance is at
+clock to output table. In ``tvu_SS.lib`` of run 009 that capacitance is at
 most 1.70 fF (``trk_data[79]``), and 0.09 to 0.25 fF on ``scan_out``.
 
-``scripts/check_views.tcl`` compares the Liberty models with the block's own
-timing of the same ports, one corner a session, on the database, SPEF and
-constraints that the views were written from, with the derates removed on
-the block's side too. For each input group it compares the setup and hold
-constraints of the model with the data delay from the port, against the
-capture clock's latency, plus the library margin of the block's worst path.
-For each output group it compares the clock to output delay, read at the
-pin's capacitance plus an external load of 4 fF (the constraints' load) and
-16 fF, with the block's latest and earliest arrival at the port under the
-same load. The figures are the worst over the group's pins and edges, and a
-group fails when any pin differs by more than 3 ps or when an arc is missing
-on one side. The 3 ps cover rounding and the linear reading of the tables,
-and stay below the hold margin of the block at FF (+7.6 ps in the sign-off
-check ``slack`` of run 008). A minimum clock to
-output row in which the model is later than the block is reported as a
-limitation and does not fail the check, because the model has no earliest
-arrival (section 8.4). A model earlier than the block is a miss. Inputs that
+``scripts/check_views.tcl`` reads the two models of a corner in OpenSTA as a
+chip's timer reads them (section 8.4, ``scripts/chip_timer.tcl``), with the
+block alone in a chip netlist. It compares the result with the block's own
+timing on the database, SPEF and constraints that the views were written
+from, with the derates removed on both sides, one corner a session. Setup
+and hold are compared at every input group. At every output group the
+latest and earliest arrival are compared at external loads of 4 fF (the
+constraints' load) and 16 fF. A group fails when any pin differs by more
+than 3 ps, or when an arc is missing on either side. The 3 ps cover rounding
+and the linear reading of the tables, and stay below the hold margin of the
+block at FF (+7.6 ps in the sign-off check ``slack`` of run 009). Inputs that
 the block never reads and outputs that it ties have no arc in either view,
-and count as untimed.
+and count as untimed. Output transitions are listed and not judged, because
+both models give the output buffer's own transition on a lumped load.
 
-The comparison for the views of run 008, made by ``make check-views`` on
-the final database of the ECO variant and its SPEF (tables
-``build/views/check_views_SS.txt`` and ``check_views_FF.txt``), is given in
-the following table, in ps, with the difference taken as model minus block.
+The worst rows of the comparison for the views of run 009, made by ``make
+check-views`` on the final database of the ECO variant and its SPEF (tables
+``build/views/check_views_SS.txt`` and ``check_views_FF.txt``), are given in
+the following table, in ps, with the difference taken as model minus block
+on the group's worst pin.
 
-============= ====== ===== ==== ====== ====== ========== ========== =================== ==========
-Group         Corner Check Load Model  Block  Difference Timed pins Worst pin           Status
-============= ====== ===== ==== ====== ====== ========== ========== =================== ==========
-obs_in        SS     setup -    120.1  120.1  -0.0       42/49      +0.0 obs_valid      pass
-obs_in        FF     setup -    62.2   62.2   0.0        42/49      +0.0 obs_data[23]   pass
-obs_in        SS     hold  -    180.0  180.0  0.0        42/49      +0.0 obs_data[37]   pass
-obs_in        FF     hold  -    129.2  129.2  -0.0       42/49      +0.0 obs_data[29]   pass
-obs_out       SS     max   4    655.1  655.4  -0.2       1          -0.3 obs_ready      pass
-obs_out       FF     max   4    379.7  379.9  -0.3       1          -0.3 obs_ready      pass
-obs_out       SS     max   16   679.4  680.1  -0.7       1          -0.8 obs_ready      pass
-obs_out       FF     max   16   393.8  394.6  -0.8       1          -0.8 obs_ready      pass
-obs_out       SS     min   4    639.5  392.1  247.5      1          +261.5 obs_ready    limitation
-obs_out       FF     min   4    377.2  234.3  142.9      1          +145.4 obs_ready    limitation
-obs_out       SS     min   16   670.4  418.1  252.3      1          +261.3 obs_ready    limitation
-obs_out       FF     min   16   390.0  248.9  141.1      1          +144.9 obs_ready    limitation
-pose_in       SS     setup -    42.9   42.8   0.0        61/65      -0.0 pose_data[2]   pass
-pose_in       FF     setup -    -8.2   -8.2   -0.0       61/65      -0.0 pose_data[43]  pass
-pose_in       SS     hold  -    178.2  178.2  -0.0       61/65      -0.0 pose_data[42]  pass
-pose_in       FF     hold  -    133.0  133.0  -0.0       61/65      +0.0 pose_data[4]   pass
-pose_out      SS     max   4    609.0  609.3  -0.3       1          -0.3 pose_ready     pass
-pose_out      FF     max   4    364.2  364.5  -0.3       1          -0.3 pose_ready     pass
-pose_out      SS     max   16   633.4  634.2  -0.8       1          -0.8 pose_ready     pass
-pose_out      FF     max   16   377.1  377.9  -0.8       1          -0.8 pose_ready     pass
-pose_out      SS     min   4    596.8  416.3  180.4      1          +192.7 pose_ready   limitation
-pose_out      FF     min   4    349.4  249.8  99.6       1          +112.1 pose_ready   limitation
-pose_out      SS     min   16   627.7  440.9  186.8      1          +192.5 pose_ready   limitation
-pose_out      FF     min   16   363.5  264.5  99.1       1          +111.7 pose_ready   limitation
-trk_in        SS     setup -    112.7  112.7  0.0        1          +0.0 trk_ready      pass
-trk_in        FF     setup -    45.1   45.1   0.0        1          -0.0 trk_ready      pass
-trk_in        SS     hold  -    175.6  175.6  0.0        1          +0.0 trk_ready      pass
-trk_in        FF     hold  -    125.1  125.1  -0.0       1          -0.0 trk_ready      pass
-trk_out       SS     max   4    591.2  591.4  -0.3       99/129     -0.6 trk_data[80]   pass
-trk_out       FF     max   4    358.2  358.5  -0.3       99/129     -0.6 trk_data[80]   pass
-trk_out       SS     max   16   622.1  622.9  -0.8       99/129     -2.1 trk_data[80]   pass
-trk_out       FF     max   16   372.4  373.2  -0.8       99/129     -2.0 trk_data[80]   pass
-trk_out       SS     min   4    391.9  373.9  18.1       99/129     +168.7 trk_valid    limitation
-trk_out       FF     min   4    234.2  225.4  8.8        99/129     +111.6 trk_valid    limitation
-trk_out       SS     min   16   416.0  398.4  17.6       99/129     +168.2 trk_valid    limitation
-trk_out       FF     min   16   247.2  238.6  8.6        99/129     +111.1 trk_valid    limitation
-apb_in        SS     setup -    375.7  375.7  -0.0       29/47      +0.0 apb_pwrite     pass
-apb_in        FF     setup -    186.2  186.2  0.0        29/47      +0.0 apb_paddr[3]   pass
-apb_in        SS     hold  -    10.4   10.4   -0.0       29/47      -0.0 apb_paddr[8]   pass
-apb_in        FF     hold  -    14.2   14.2   0.0        29/47      +0.0 apb_paddr[2]   pass
-apb_out       SS     max   4    238.4  238.6  -0.2       34         -0.9 apb_prdata[0]  pass
-apb_out       FF     max   4    128.7  128.9  -0.2       34         -0.5 apb_prdata[0]  pass
-apb_out       SS     max   16   266.6  267.3  -0.7       34         -1.4 apb_prdata[0]  pass
-apb_out       FF     max   16   142.8  143.5  -0.7       34         -1.2 apb_prdata[13] pass
-apb_out       SS     min   4    180.9  170.5  10.4       34         +20.4 apb_pready    limitation
-apb_out       FF     min   4    99.4   94.7   4.6        34         +9.5 apb_pready     limitation
-apb_out       SS     min   16   205.0  195.0  10.0       34         +20.0 apb_pready    limitation
-apb_out       FF     min   16   112.8  108.6  4.2        34         +9.1 apb_pready     limitation
-scan_in_clk   SS     setup -    -58.9  -58.9  0.0        7          +0.0 scan_in[1]     pass
-scan_in_clk   FF     setup -    -38.9  -38.9  0.0        7          +0.0 scan_in[4]     pass
-scan_in_clk   SS     hold  -    209.4  209.4  0.0        7          -0.0 scan_in[2]     pass
-scan_in_clk   FF     hold  -    133.9  133.9  -0.0       7          -0.0 scan_in[3]     pass
-scan_out_clk  SS     max   4    620.5  620.8  -0.3       7          -0.7 scan_out[0]    pass
-scan_out_clk  FF     max   4    369.9  370.1  -0.3       7          -0.5 scan_out[0]    pass
-scan_out_clk  SS     max   16   647.8  648.7  -0.8       7          -1.3 scan_out[0]    pass
-scan_out_clk  FF     max   16   382.7  383.5  -0.8       7          -1.0 scan_out[0]    pass
-scan_out_clk  SS     min   4    467.7  451.6  16.1       7          +19.0 scan_out[1]   limitation
-scan_out_clk  FF     min   4    280.9  271.5  9.4        7          +10.3 scan_out[1]   limitation
-scan_out_clk  SS     min   16   492.3  476.7  15.6       7          +18.5 scan_out[1]   limitation
-scan_out_clk  FF     min   16   295.0  286.1  8.9        7          +9.7 scan_out[1]    limitation
-scan_in_pclk  SS     setup -    9.4    9.4    0.0        1          +0.0 scan_in[7]     pass
-scan_in_pclk  FF     setup -    -0.0   -0.0   -0.0       1          -0.0 scan_in[7]     pass
-scan_in_pclk  SS     hold  -    22.4   22.4   -0.0       1          -0.0 scan_in[7]     pass
-scan_in_pclk  FF     hold  -    20.6   20.6   0.0        1          +0.0 scan_in[7]     pass
-scan_out_pclk SS     max   4    195.0  195.2  -0.2       1          -0.2 scan_out[7]    pass
-scan_out_pclk FF     max   4    107.5  107.7  -0.2       1          -0.2 scan_out[7]    pass
-scan_out_pclk SS     max   16   225.4  226.2  -0.7       1          -0.7 scan_out[7]    pass
-scan_out_pclk FF     max   16   121.6  122.3  -0.7       1          -0.7 scan_out[7]    pass
-scan_out_pclk SS     min   4    194.5  185.9  8.6        1          +8.6 scan_out[7]    limitation
-scan_out_pclk FF     min   4    107.4  103.3  4.1        1          +4.1 scan_out[7]    limitation
-scan_out_pclk SS     min   16   219.3  211.1  8.2        1          +8.2 scan_out[7]    limitation
-scan_out_pclk FF     min   16   120.2  116.6  3.6        1          +3.6 scan_out[7]    limitation
-rst_n         SS     setup -    -222.8 -222.8 0.0        1          +0.0 rst_n          pass
-rst_n         FF     setup -    -148.8 -148.8 0.0        1          +0.0 rst_n          pass
-rst_n         SS     hold  -    -      -      -          1          -                   untimed
-rst_n         FF     hold  -    -      -      -          1          -                   untimed
-presetn       SS     setup -    -16.6  -16.6  0.0        1          +0.0 presetn        pass
-presetn       FF     setup -    -15.1  -15.1  0.0        1          +0.0 presetn        pass
-presetn       SS     hold  -    -      -      -          1          -                   untimed
-presetn       FF     hold  -    -      -      -          1          -                   untimed
-scan_en       SS     setup -    -      -      -          1          -                   untimed
-scan_en       FF     setup -    -      -      -          1          -                   untimed
-scan_en       SS     hold  -    -      -      -          1          -                   untimed
-scan_en       FF     hold  -    -      -      -          1          -                   untimed
-============= ====== ===== ==== ====== ====== ========== ========== =================== ==========
+============================== ====== ==== ====== ====== ========== ================
+Row                            Corner Load Model  Block  Worst pin  Pin
+============================== ====== ==== ====== ====== ========== ================
+earliest clock to output       SS     16   397.9  398.6  -2.4       ``trk_data[80]``
+latest clock to output         SS     16   622.1  623.0  -2.1       ``trk_data[80]``
+earliest, ``obs_ready``        SS     4    391.8  392.1  -0.3       ``obs_ready``
+latest, ``obs_ready``          SS     4    655.2  655.4  -0.3       ``obs_ready``
+output transition              SS     16   107.8  115.9  -9.4       ``trk_data[86]``
+============================== ====== ==== ====== ====== ========== ================
 
-Every timed setup and hold row agrees to 0.0 ps, and every maximum clock to
-output row agrees within 0.8 ps on the group's worst figure and within
-2.1 ps on any pin (``trk_data[80]`` at 16 fF). Of the 84 rows, 52 pass, 24
-are limitations, 8 are untimed and none misses, so the check passes at both
-corners. The
-limitations are the minimum clock to output rows of every output group, in
-which the model is later than the block by up to 261.5 ps (section 8.4).
+Every timed setup and hold row agrees to 0.0 ps. Every earliest and latest
+clock to output row agrees within 2.4 ps on any pin, at both corners and
+both loads, and none misses. At 16 fF the models give an output transition
+up to 9.4 ps shorter than the block's at its pin (SS, ``trk_data[86]``),
+because the block's transition includes its wire to the pin. The chip's
+timer should add that much to the transition it reads at 16 fF, or check the
+receiving input's slew from the netlist and SPEF.
 
-In run 008 the flow places every output port buffer, the scan output
-buffers included, beside its pin. The net from each buffer to its pin is
-then short (the pin capacitances given above), and the model's table,
-lumped at the buffer, follows the chip's load within the tolerance at 4 and
-16 fF on every output. The maximum rows of ``scan_out[6:0]`` agree within
-1.3 ps on every pin. The chip can time the latest arrival at every output
-from the models, with its own load added.
+``make check-views-fault`` runs the check on copies of the SS models in
+which the setup of ``obs_valid`` is moved by 20 ps, the hold arc of
+``trk_ready`` is removed, and the latest clock to output of ``trk_valid``
+and the earliest of ``obs_ready`` are each moved by 10 ps. On the views of
+run 009 it failed as it must, with exactly these four rows.
 
-8.4 Earliest arrival at the outputs
------------------------------------
+8.4 Reading the models at the chip
+----------------------------------
 
-OpenROAD's ``write_timing_model`` writes one clock to output table per
-output, from the latest path, and has no option for the earliest (its
-options are ``-scene``, ``-library_name`` and ``-cell_name``). A timer
-reads that table for the hold check at the receiving register as well, so
-the model gives an earliest arrival that is too late. The chip must time
-hold on the block's outputs from the netlist with its SPEF and ``tvu.sdc``,
-or subtract from the model's arrival the offset of the following table
-(largest over the group's pins and both loads, in ps, from the table of
-section 8.3 for run 008).
+The chip's timer reads the late model of a corner as its maximum library and
+the early model as its minimum library. Setup is then timed from the latest
+arrival and hold from the earliest. In OpenSTA and OpenROAD the two corners
+are read as follows.
 
-============= =========== ===========
-Group         Offset, SS  Offset, FF
-============= =========== ===========
-obs_out       261.5       145.4
-pose_out      192.7       112.1
-trk_out       168.7       111.6
-apb_out       20.4        9.5
-scan_out_clk  19.0        10.3
-scan_out_pclk 8.6         4.1
-============= =========== ===========
+::
+
+   define_corners ss ff
+   read_liberty -corner ss -max tvu_SS.lib
+   read_liberty -corner ss -min tvu_SS_early.lib
+   read_liberty -corner ff -max tvu_FF.lib
+   read_liberty -corner ff -min tvu_FF_early.lib
+
+With one corner, ``read_liberty -max tvu_SS.lib`` and ``read_liberty -min
+tvu_SS_early.lib`` are enough. Both libraries hold the cell ``tvu`` with the
+same pins and arcs, which the timer needs to pair them. A corner that reads
+a ``-max`` model and no ``-min`` model stops at ``link_design`` (error 1112).
+A late model read alone, without ``-max``, also serves as the minimum
+library, and hold on the outputs is then optimistic by up to 263.1 ps at SS
+(``obs_ready``, 655.2 against 392.1 ps at 4 fF). The chip must time the
+block with propagated clocks, because with ideal clocks the timer takes the
+block's own tree latency out of every clock to output arc.
 
 9. Open items
 =============
 
-The items that run 008 leaves open in the topics of these notes are the
+The items that run 009 leaves open in the topics of these notes are the
 following:
 
-* The models have no earliest arrival at the outputs. Hold on the outputs
-  must be timed from the netlist, or with the offsets of section 8.4, up to
-  261.5 ps at SS. The comparison of section 8.3 has no miss in run 008.
 * The figures that rest on the SRAM's typical view are estimates (section
   8.2).
-* The block has no M8 straps, so the drop of section 4.1 holds only when the
-  chip's grid holds every M9 strap at its supply (section 4.2).
+* The drop of section 4.1 holds when the chip's grid holds every M9 strap at
+  its supply (section 4.2). No run has measured it with fewer feed points.
+* The models' output transitions at 16 fF are up to 9.4 ps shorter than the
+  block's at its pins (section 8.3). The check lists them and does not judge
+  them.

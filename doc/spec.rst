@@ -593,18 +593,49 @@ the centre on M5.
 8.3 Power and routing
 ---------------------
 
-Signals use M1 to M7. The power grid uses M9 straps 1.6 um wide, VDD and
-VSS alternating every 6 um (12 um pitch for each net), with via stacks to the
-M2 rails and to the SRAMs' M4 supply pins, each stack's cuts 0.34 um apart.
-The banks are placed on the straps' phase, so that one strap of each net
-crosses every bank's supply pins in full. The static drop limit is 3% on
-each rail, with 1.5 mW for each SRAM.
+Signals use M1 to M7, and the power grid uses M8 and M9. The M9 straps are
+1.6 um wide and run north and south, ``VDD`` and ``VSS`` alternating every
+6 um (12 um pitch for each net). Via stacks join them to the M2 rails and
+to the SRAMs' M4 supply pins, each stack's cuts 0.34 um apart. The banks
+are placed on the straps' phase, so that one strap of each net crosses
+every bank's supply pins in full. The static drop limit is 3% on each rail,
+with 1.5 mW for each SRAM.
 
-The grid has no M8 straps. Horizontal M8 straps of the same width and pitch,
-joined to the M9 straps, stop the grid generator with PDN-0179 (channels of
-M2 rails between the M8 straps that it cannot repair), whether the rails
-reach M9, M8 or both through their stacks (run 006 in the run records). The
-M9 grid alone gave a drop of 1.51% in run 005, half the limit.
+The M8 straps run east and west, each exactly over one M2 rail of its own
+net, so that they cross the M9 straps of both nets and meet their own
+net's stacks at every crossing with a strap of that net. The V8 cuts of
+those stacks join the two layers into a mesh. The strap width and pitch
+follow from the rows, as given in the following table.
+
+=============================== ================================================
+Quantity                        Value and derivation
+=============================== ================================================
+Rail pitch                      0.27 um (one row), ``VDD`` and ``VSS`` alternating
+Stack pad on M8                 0.04 um tall, centred on its rail
+Clearance to the other net      0.12 um, 40 nm above the largest judged M8 spacing rule (M8.S.5, 80 nm)
+Strap width                     at most 2 x (0.27 - 0.02 - 0.12) = 0.26 um, so 0.24 um
+Strap pitch for each net        46 rails = 12.42 um, the count nearest the M9 pitch of 12 um whose half is odd
+``VDD`` to ``VSS`` offset       23 rails = 6.21 um, odd, so the strap lands on a rail of the other net
+First ``VDD`` strap             rail 11 above the lowest rail
+=============================== ================================================
+
+A strap is drawn only on a rail segment that holds a stack of its own net,
+so that none floats. The deck's rules for long M8 edges (M8.S.6 to M8.S.8,
+up to 1 um of space) cannot be met by any strap over the rails, which are
+0.27 um apart. Sign-off counts them among the rules that stock blocks break
+too, and the straps break M8.S.8 (478 markers in run 009). Wider M8 straps, as first planned, would cover rails of
+both nets and cut the other net's stacks off from M9. The grid generator
+builds the M9 straps and the stacks, and the flow draws the M8 straps after
+it, because horizontal M8 straps in the generator's own grid stop it with
+PDN-0179 (run 006 in the run records).
+
+The block's drop is counted from ideal supplies on its M9 pins against the
+3% limit. In run 009 it is 1.20% on ``VDD`` and 1.60% on ``VSS`` (sign-off
+``ir``), equal to that of the grid without M8 straps in run 008, because the
+M8 straps join only points that the M9 straps already hold. The levels'
+drops add, so a chip that holds 3% from its bumps to the cells keeps 1.80%
+on ``VDD`` and 1.40% on ``VSS`` for its own grid down to the block's pins
+(integration notes, section 4.2).
 
 8.4 Placement
 -------------
