@@ -20,52 +20,63 @@ banks stand as teeth on the north and south edges, and the notch at the
 northeast is empty. The placement of run 008 by unit is in
 `doc/images/placed.png` (specification, section 8.4).
 
-**The block is signed off.** Run 008 rebuilt it from a clean clone in one
+**Release 1.0 is signed off.** Run 008 rebuilt it from a clean clone in one
 `make signoff` call, and the release run (`signoff run signoff/tvu.toml
 --release`) on that build at commit 467e7c1 ended `SIGNOFF PASS tvu: 29
 passed; not applicable: lock, frozen, antenna, levels, faults`, with an
-empty pending list. Every own script passed on the final database. The
-items that stay open are listed under Status.
+empty pending list. Every own script passed on the final database.
+
+**Release 1.1 is built but not yet released.** It adds M8 straps to the
+power grid, timing models with the earliest arrival and block-level proofs
+for the surviving mutants. Run 009, `make signoff` in one call from a clean
+clone of commit 13941b3 (the new grid) with an empty build folder, ended
+`SIGNOFF PASS tvu: 28 passed` with every own script passing. The release
+run of 1.1, `make signoff` from a clean checkout of the commit that holds
+run 009's views and then `signoff run --release` on its build, has not
+been made. The items that stay open are listed under Status.
 
 ## Targets and results
 
-The figures come from run 008, `make signoff` in one call from a clean
-clone of commit 4e2a21a with an empty build folder (its ECO stage ran the
-code of commit 7bb681b, see the run record), and from the release run on
-that build at commit 467e7c1. Runs are recorded in `runs/`.
+The figures come from run 009, `make signoff` in one call from a clean
+clone of commit 13941b3 with an empty build folder, pinned to 8 cores, and
+from `make views`, `make check-views` and `make hold-buffers` of commit
+e0ba7cc on its final database. The layout below M8 is that of run 008: the
+router's 41 iterations, wire length and via count are the same. Runs are
+recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Track interval, sustained workload | at most 80 cycles | 72 cycles | sign-off bench, run 008 |
-| Window of 256 tracks | at most 21,250 cycles | 18,662 cycles | sign-off bench, run 008 |
-| Bench runs on the RTL and the netlists | all pass | 16 of 16 items; gatesim 24 of 24 | sign-off bench, gatesim, run 008 |
-| Line and branch coverage | at least 90% | 99.5% of lines, 98.0% of branches | sign-off coverage, run 008 |
-| Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 95.0%; 3 survivors change no output (below) | sign-off mutants, run 008 |
-| Synthesized cells (limit 1.5 x 100,000) | at most 150,000 | 98,300 (90,740 without buffers and ties) | sign-off size, run 008 |
-| Placed cells | about 108,000 planned (specification, section 1.3; the first estimate was 50,000) | 102,932 | sign-off placement, run 008 |
-| Bounding box, notch | frozen | 256.932 x 160.650 um, notch 102.762 x 72.360 um, vertices as frozen | `make check-floorplan`, run 008 |
-| Utilization over the L | 47% at freeze | 46.2% at the floorplan, 49.9% placed | `make check-floorplan`, run 008 |
-| Global route overflow | 0 | 0 | global route, run 008 |
-| Router violations | 0 | 0 after 41 iterations | detailed route, run 008 |
-| Setup at SS, TT, FF | not negative | +23.0, +166.0, +233.2 ps; shift mode +755.1 ps at SS | sign-off slack, run 008 |
-| Hold at SS, TT, FF | not negative | +17.2, +13.9, +7.6 ps, in both modes | sign-off slack, run 008 |
-| Slew, capacitance, fanout | within limits | 19 of 19 items pass | sign-off electrical, run 008 |
-| Hold buffers | fewest that hold needs | 3,186 (1,562 scan shift, 1,624 functional), 3.1% of placed cells | `make hold-buffers`, run 008 |
-| ECO stage | bounded, ends in minutes | 1 threshold-voltage swap, 0 cells added, 0 nets rerouted | ECO stage, run 008 |
-| RTL against the netlist | equal | 7 of 7 items pass | sign-off rtl, run 008 |
-| Netlist against the layout | equal | 6 of 6 items pass | sign-off equiv, run 008 |
-| Power grid, SRAM supplies, LVS, routing | pass | pass | sign-off grid, macros, lvs, routing, run 008 |
-| Static IR drop | at most 3% | 1.60% on VSS (11.2 mV), 1.20% on VDD | sign-off ir, run 008 |
-| Power, sustained workload | reported | 68.9 mW (31.4 mW in the SRAMs) | sign-off power, run 008 |
-| DRC | no marker beyond the stock rules | 0 beyond them (34,026 in 16 stock rules, 89 of 442 windows) | sign-off drc, run 008 |
-| SLVT share of cells, routed | at most 28% | 0.6% of 102,932 | `make check-latency`, run 008 |
-| Fixed latencies | gather 4 cycles, broadcast 2 | every hop present, no stage skipped | `make check-latency`, run 008 |
-| Scan chains shift | every chain | 8 of 8 chains (2,335, 6 x 2,334, 161) | `make scan-sim` on the final database, run 008 |
-| Per-lane gather and broadcast | table | gather 70.5 to 161.7 um, slack 368.0 to 411.2 ps; broadcast 52.4 to 85.4 um, slack 605.0 to 654.1 ps | `make lane-table`, run 008 (specification, section 8.5) |
-| Control outputs known after reset | none unknown | 8 passed | `make reset-sim`, run 008 |
-| LEF view | free notch, `obs_` pins on its edges | 3 of 3 items | `make check-lef`, run 008 |
-| Timing models against the block | within 3 ps | no miss in 84 rows (24 rows are the missing earliest arrival, 8 untimed) | `make check-views`, run 008 |
-| Committed views equal a fresh build | equal | 3 of 3 | sign-off rebuilt, release run |
+| Track interval, sustained workload | at most 80 cycles | 72 cycles | sign-off bench, run 009 |
+| Window of 256 tracks | at most 21,250 cycles | 18,662 cycles | sign-off bench, run 009 |
+| Bench runs on the RTL and the netlists | all pass | 16 of 16 items; gatesim 24 of 24 | sign-off bench, gatesim, run 009 |
+| Line and branch coverage | at least 90% | 99.5% of lines, 98.0% of branches | sign-off coverage, run 009 |
+| Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 95.0%; 3 survivors, none killed, block-level proof undecided (below) | sign-off mutants, run 009; `make prove-mutants`, run 010 |
+| Synthesized cells (limit 1.5 x 100,000) | at most 150,000 | 98,300 (90,740 without buffers and ties) | sign-off size, run 009 |
+| Placed cells | about 108,000 planned (specification, section 1.3; the first estimate was 50,000) | 102,932 | sign-off placement, run 009 |
+| Bounding box, notch | frozen | 256.932 x 160.650 um, notch 102.762 x 72.360 um, vertices as frozen | `make check-floorplan`, run 009 |
+| Utilization over the L | 47% at freeze | 46.2% at the floorplan, 49.9% placed | `make check-floorplan`, run 009 |
+| Global route overflow | 0 | 0 | global route, run 009 |
+| Router violations | 0 | 0 after 41 iterations | detailed route, run 009 |
+| Setup at SS, TT, FF | not negative | +23.0, +166.1, +233.4 ps; shift mode +755.1 ps at SS | sign-off slack, run 009 |
+| Hold at SS, TT, FF | not negative | +17.3, +13.9, +7.5 ps, in both modes | sign-off slack, run 009 |
+| Slew, capacitance, fanout | within limits | 19 of 19 items pass | sign-off electrical, run 009 |
+| Hold buffers | fewest that hold needs | 3,186 (1,562 scan shift, 1,624 functional), 3.1% of placed cells | `make hold-buffers`, run 009 |
+| ECO stage | bounded, ends in minutes | 1 threshold-voltage swap, 0 cells added, 0 nets rerouted | ECO stage, run 009 |
+| RTL against the netlist | equal | 7 of 7 items pass | sign-off rtl, run 009 |
+| Netlist against the layout | equal | 6 of 6 items pass | sign-off equiv, run 009 |
+| Power grid on M8 and M9 | straps on M8 and M9 only | M9 straps 1.6 um every 6 um; 49 M8 straps 0.24 um, every 12.42 um a net, joined to M9 at 191 VDD and 204 VSS stacks | floorplan log and sign-off grid (7 of 7), run 009 |
+| SRAM supplies, LVS, routing | pass | pass | sign-off macros, lvs, routing, run 009 |
+| Static IR drop | at most 3% | 1.60% on VSS (11.2 mV), 1.20% on VDD (8.42 mV), as in run 008 without M8 straps | sign-off ir, run 009 |
+| Power, sustained workload | reported | 68.9 mW (31.4 mW in the SRAMs) | sign-off power, run 009 |
+| DRC | no marker beyond the stock rules | 0 beyond them (34,268 in 17 stock rules, 478 of them M8.S.8 beside the M8 straps; 89 of 442 windows) | sign-off drc, run 009 |
+| SLVT share of cells, routed | at most 28% | 0.6% of 102,932 | `make check-latency`, run 009 |
+| Fixed latencies | gather 4 cycles, broadcast 2 | every hop present, no stage skipped | `make check-latency`, run 009 |
+| Scan chains shift | every chain | 8 of 8 chains (2,335, 6 x 2,334, 161) | `make scan-sim` on the final database, run 009 |
+| Per-lane gather and broadcast | table | gather 70.5 to 161.7 um, slack 368.0 to 411.2 ps; broadcast 52.4 to 85.4 um, slack 605.0 to 654.1 ps | `make lane-table`, run 009 (specification, section 8.5) |
+| Control outputs known after reset | none unknown | 8 passed | `make reset-sim`, run 009 |
+| LEF view | free notch, `obs_` pins on its edges | 3 of 3 items | `make check-lef`, run 009 |
+| Timing models against the block | earliest and latest arrival within 3 ps | no miss: 76 rows pass (worst -2.4 ps, earliest arrival of `trk_data[80]` at SS and 16 fF), 48 transition rows listed, 8 untimed | `make check-views` at e0ba7cc, run 009 |
+| Committed views equal a fresh build | equal | 3 of 3 in run 009, against the views of run 008 (Liberty within 1%) | sign-off rebuilt, run 009 |
 
 ## Release 1.0
 
@@ -89,8 +100,23 @@ input's content had changed, and the views, the whole sign-off run and the
 own scripts ended `SIGNOFF PASS tvu: 28 passed` with every own script
 passing and `runs/signoff.csv` unchanged (48 minutes, exit 0).
 
-What stays open: the items under Status below. None of them is a sign-off
-item.
+## Release 1.1 (in preparation)
+
+Release 1.1 changes the following from 1.0. The RTL and the outline are
+those of 1.0.
+
+| Change | Where |
+|---|---|
+| M8 straps over their own net's rails, joined to the M9 straps through the rails' stacks, drawn after the grid generator | `flow/m8_straps.tcl`; specification, section 8.3; integration notes, section 4 |
+| Early timing models beside the late ones at SS and FF, and a model check that judges the earliest arrival | `scripts/early_model.tcl`, `scripts/check_views.tcl`; integration notes, section 8 |
+| Block-level proofs for the three surviving mutants (undecided) | `scripts/prove_mutants.sh`, `runs/010_mutant_proofs.rst` |
+| Lane table written into `build/` and copied by its own target | `make lane-table`, `make lane-table-commit` |
+
+The views of run 009 (LEF, late and early models at SS and FF) are
+committed in `views/`. The release run, `make signoff` in one call from a
+clean checkout of the release commit with an empty build folder and then
+`signoff run signoff/tvu.toml --release` on its build, has not been made.
+Until it has, release 1.0 is the signed-off release.
 
 ## Status
 
@@ -98,7 +124,7 @@ Closed:
 - The specification, the interface specification, the review record, the
   reference model and its cases, the frozen RTL with unit benches and the
   self-checking top-level testbench; coverage runs in CI.
-- Closure (run 008): setup and hold at every corner and in both modes,
+- Closure (run 008, again in run 009): setup and hold at every corner and in both modes,
   slew, the RTL comparison, equivalence of netlist and layout, LVS, DRC,
   routing, grid, IR drop and every own script pass. The hold miss of run 007
   at a bank input was caused by the banks' long clock wires, and the flow's
@@ -107,26 +133,36 @@ Closed:
   ends in minutes.
 - The outline is frozen as fixed vertices, and the floorplan check fails
   when it moves.
-- Hand-off views: LEF and timing models committed and held to a fresh
-  build, the models checked against the block with no miss, and the
-  integration notes from run 008.
+- Hand-off views: LEF, late and early timing models committed and held to
+  a fresh build, the models checked against the block on the earliest and
+  latest arrival with no miss (run 009), and the integration notes.
+- Power grid on M8 and M9 (run 009): 49 M8 straps across the M9 straps,
+  joined at every same-net crossing through the rails' stacks. The drop is
+  that of run 008, since every M9 strap is taken as an ideal supply.
 
 Open:
-- Three surviving mutants (a lane's word-valid term at grid points without
-  a track, a constant address bit of the solver's history memory, the
-  solver's wait flag on a regrid) change no output of the block in lockstep
-  runs of the original and the mutant over every bench run, so no test can
-  kill them.
-- The grid has no M8 straps: pdngen stops with PDN-0179 in every way tried
-  (run 006).
+- Three surviving mutants are not killed by any test: lane 5's
+  word-present term at grid points without a track (mutant 23), the reset
+  write of the solver's second history word (24) and the solver's
+  segment-B wait flag on a regrid (98). Each changes an output of its own
+  unit, and by the RTL's gating the difference never reaches an output of
+  the block, which would explain why no bench run sees it. No run shows
+  that at block level: the block-level proof (`make prove-mutants`, run
+  010) ends undecided for all three after 300 s of PDR each.
+- The release run of 1.1 has not been made.
+- The M8 straps pass within 0.13 um of the other net's stack pads, so the
+  deck's M8.S.8 rule (1 um beside an edge of 1 um or more) marks them: 478
+  markers in run 009, in a rule that sign-off counts as one that stock
+  blocks break too.
 - Soft placement regions stay off (GPL-0302). Lane 3 and lane 5 lie away
   from one of their banks and the solver fills the east arm (specification,
   section 8.4).
 - The ECO stage's buffering repair and its incremental routing ran in no
   successful run: when swaps cannot mend a miss, the stage may still stop
   on DRT-1231 as in runs 005 to 007.
-- The timing models give each output its latest arrival only (integration
-  notes, section 8.4).
+- The models' output transitions at 16 fF are up to 9.4 ps shorter than
+  the block's at its pins; the model check lists and does not judge them
+  (integration notes, section 8.3).
 - The figures that rest on the SRAM's typical-only view are estimates.
 - A single strong outlier that arrives in a new frame can pull the pass-one
   point so far that the whole track fails the gate (specified behaviour).
@@ -163,20 +199,23 @@ never takes the slow corner's delays.
 |---|---|
 | `tvu.gds` | the layout |
 | `tvu.lef` | abstract: pins, obstructions clipped to the L, and the L as an `OVERLAP` outline |
-| `tvu_SS.lib`, `tvu_FF.lib` | timing models at SS 0.63 V 100 C and FF, function mode, propagated clocks, from extracted parasitics |
+| `tvu_SS.lib`, `tvu_FF.lib` | timing models at SS 0.63 V 100 C and FF, function mode, propagated clocks, from extracted parasitics, latest arrival |
+| `tvu_SS_early.lib`, `tvu_FF_early.lib` | the same models with the earliest clock to output, which a chip's timer reads as its minimum library |
 | `tvu.v` | netlist without fill, decap and tap cells |
 | `tvu.spef` | the flow's extracted parasitics |
 | `tvu.sdc` | constraints of both modes (the mode is chosen by `::SIGNOFF_MODE`) |
 
-The LEF and both models of run 008 are committed in `views/` (generated by
-`make views` and `make views-commit`), and sign-off holds them to a fresh
-build (`[[rebuilt]]`, 3 of 3 in the release run). The models are written
-without the OCV derates, which the chip applies, and give each output its
-latest arrival only. `make check-views` compares them with the block's own
-port timing at 4 and 16 fF: on run 008 no row misses, since the output and
-scan output buffers now stand beside their pins. The integration notes
-(`doc/integration.rst`) give the outline, pins, supplies, clocks, budgets,
-scan and the model check, from run 008.
+The LEF and the four models of run 009 are committed in `views/` (generated
+by `make views` and `make views-commit`), and sign-off holds each of them to
+a fresh build (`[[rebuilt]]`). The models are written without the OCV
+derates, which the chip applies. `make check-views` reads the late and
+early models as a chip's timer does and compares setup, hold and the
+latest and earliest arrival with the block's own port timing at 4 and
+16 fF: on run 009 no row misses. `make check-views-fault` must fail on
+models with a moved setup arc, a missing hold arc, and a latest and an
+earliest arrival that are too late, and did on run 009. The integration
+notes (`doc/integration.rst`) give the outline, pins, supplies, clocks,
+budgets, scan, how a chip reads the models and the model check.
 
 The models are written from the constraints without a driving cell on the
 inputs, since the model would count it into every arc. The LEF's L is given
@@ -194,21 +233,21 @@ lock,design,bench,coverage,mutants` (coverage and mutants included), takes
 the flow through global placement, runs `signoff run --early` on the placed
 database, and runs the floorplan check, the fixed-latency check, the
 four-state reset simulation and the scan shift simulation through every
-chain. On commit 4e2a21a it took 20 minutes from a clean clone, pinned to 7
-cores.
+chain. On commit fbf9b99 it took 25 minutes from a clean clone, pinned to 7
+cores beside a sign-off run (20 minutes alone on commit 4e2a21a).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS (one make
 call a stage), runs the ECO stage on the routed database, writes the
 hand-off views, runs the whole `signoff run
 signoff/tvu.toml --record` and then the project's own scripts on the final
-layout. Run 008 took 156 minutes on 8 threads, 77 of them in detailed
-routing and 38 in the sign-off run. A stage is redone when the content of
+layout. Run 009 took 181 minutes on 8 threads, 91 of them in detailed
+routing and 45 in the sign-off run (run 008: 156, 77 and 38). A stage is redone when the content of
 its inputs changes, not their dates.
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis (ORFS, Yosys) |
-| `make floorplan` | constants swept to ties, L-shaped outline, banks on the strap phase, pins, taps, power grid |
+| `make floorplan` | constants swept to ties, L-shaped outline, banks on the strap phase, pins, taps, power grid with the M8 straps |
 | `make place` | scan flops, global placement, chains stitched by placement |
 | `make resize`, `cts`, `grt`, `route`, `final`, `gds` | the layout stages, each from the database of the one before |
 | `make eco`, `eco-gds` | repair on the routed database: threshold-voltage swaps first, then buffering with incremental routing for what swaps cannot mend; the final report and GDS (variant `base-eco`) |
@@ -228,7 +267,12 @@ its inputs changes, not their dates.
 | `make clock-insertion` | clock insertion delay and skew at SS and FF, one corner a session |
 | `make lef-figures` | outline, pins and supply straps of the LEF view |
 | `make hold-buffers` | hold buffers by path class after the tree and in the final layout |
-| `make check-views` | the timing models against the block's own port timing |
+| `make check-views` | the late and early timing models, read as a chip reads them, against the block's own port timing |
+| `make check-views-fault` | the model check on faulty copies of the models, which it must fail |
+| `make views-commit` | copies the LEF and the four models from `build/views/` into `views/` |
+| `make lane-table-commit` | writes the lane table of `build/` into the specification (`RUN_NAME` names the run) |
+| `make prove-mutants`, `prove-mutants-bad` | block-level proofs for the surviving mutants (about 30 minutes, not in CI), and the proof run once on a bad patch |
+| `make grid-picture` | M8 and M9 of the final GDS, the whole die and a detail (`doc/images/grid.png`, `grid_detail.png`) |
 | `make own-checks-fail` | each own check run once on a bad input, which it must fail |
 | `make picture` | the layout picture of this page, from the final GDS (KLayout) |
 
