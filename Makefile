@@ -367,7 +367,7 @@ own-checks-fail:
 	bash scripts/own_checks_fail.sh
 
 # ---------------------------------------------------------------------------
-# Block-level proofs for the surviving mutants (not in CI, about 30 minutes)
+# Block-level proofs for the surviving mutants (not in CI, about 20 minutes)
 # ---------------------------------------------------------------------------
 
 .PHONY: prove-mutants prove-mutants-bad

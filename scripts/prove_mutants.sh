@@ -99,42 +99,252 @@ json.dump(design, open(sys.argv[2], 'w'))
 print('ungate.py: %d clock gates, %d registers moved to their enable' % (len(gates), moved))
 EOF
 
-# Both resets are held low for the first four cycles from an all-zero start,
-# then every input is free, resets included. Differences count from cycle 7.
-cat > "$work/harness.py" << 'EOF'
+# The copies differ only inside the mutant's cone, which its .cone file names.
+# Every register outside the cone is taken from the original copy, and the
+# miter asserts instead that its next state is the same in both copies. If
+# that holds in every reachable state, the two whole copies stay equal outside
+# the cone by induction, so this is the same proof on one shared copy. The
+# keep section of a .cone file turns every other register into a free input,
+# which can only add behaviour.
+cat > "$work/share.py" << 'EOF'
+import json
 import re
 import sys
 
-ports = []
-inside = False
-for line in open(sys.argv[1]):
-    if line.startswith('module '):
-        inside = line.split()[1] == '\\gold'
-    match = re.match(r'\s*wire (?:width (\d+) )?input \d+ \\(\S+)', line)
-    if inside and match:
-        ports.append((match.group(2), int(match.group(1) or 1)))
+gold = json.load(open(sys.argv[1]))['modules']['gold']
+gate = json.load(open(sys.argv[2]))['modules']['gate']
+mode = sys.argv[6]
+
+# cone file
+sections = {'cone': [], 'keep': []}
+section = None
+for line in open(sys.argv[3]):
+    line = line.strip()
+    if not line or line.startswith('#'):
+        continue
+    if line.endswith(':') and line[:-1] in sections:
+        section = line[:-1]
+        continue
+    if section is None:
+        sys.exit('share.py: pattern outside a section in %s' % sys.argv[3])
+    sections[section].append(re.compile(line))
+cone_patterns = sections['cone']
+keep_patterns = sections['keep'] if mode == 'reduced' else []
+
+# bit names
+def bit_names(module):
+    best = {}
+    every = {}
+    for name, net in module['netnames'].items():
+        public = not net.get('hide_name', 0)
+        for index, bit in enumerate(net['bits']):
+            if not isinstance(bit, int):
+                continue
+            label = '%s[%d]' % (name, index)
+            every.setdefault(bit, []).append(label)
+            rank = (0 if public else 1, len(label), label)
+            if bit not in best or rank < best[bit][0]:
+                best[bit] = (rank, label)
+    return {bit: entry[1] for bit, entry in best.items()}, every
+
+def registers(module):
+    found = {}
+    for name, cell in module['cells'].items():
+        kind = cell['type']
+        if kind in ('$dff', '$dffe'):
+            if int(str(cell['parameters']['CLK_POLARITY']), 2) != 1:
+                sys.exit('share.py: %s on a falling edge' % name)
+            for index, bit in enumerate(cell['connections']['Q']):
+                found[bit] = (name, index)
+        elif not kind.startswith('$') or 'dff' in kind or 'latch' in kind or kind.startswith('$mem'):
+            sys.exit('share.py: %s of type %s' % (name, kind))
+    return found
+
+def matches(patterns, labels):
+    return any(pattern.search(label) for pattern in patterns for label in labels)
+
+gold_names, gold_every = bit_names(gold)
+gate_names, gate_every = bit_names(gate)
+gold_registers = registers(gold)
+gate_registers = registers(gate)
+gold_by_name = {gold_names[bit]: bit for bit in gold_registers}
+
+fresh = 2 + max(bit for module in (gold, gate) for net in module['netnames'].values()
+                for bit in net['bits'] if isinstance(bit, int))
+offset = fresh
+fresh = 2 * fresh
+
+def new_bit():
+    global fresh
+    fresh += 1
+    return fresh - 1
+
+# gate inputs join the gold inputs
+move = {}
+for name, port in gate['ports'].items():
+    if port['direction'] == 'input':
+        for bit, target in zip(port['bits'], gold['ports'][name]['bits']):
+            move[bit] = target
+
+# pairs by register name
+shared = {}
+cone = []
+unpaired = []
+for bit in gate_registers:
+    label = gate_names.get(bit, '?')
+    if matches(cone_patterns, gate_every.get(bit, [])):
+        cone.append(label)
+    elif label in gold_by_name:
+        shared[bit] = gold_by_name[label]
+        move[bit] = gold_by_name[label]
+    else:
+        unpaired.append(label)
+
+def moved(bit):
+    if not isinstance(bit, int):
+        return bit
+    return move.get(bit, bit + offset)
+
+cells = dict(gold['cells'])
+
+def add_cell(kind, pins, parameters):
+    directions = {pin: ('output' if pin == 'Y' else 'input') for pin in pins}
+    cells['$share_%d' % new_bit()] = {'hide_name': 1, 'type': kind, 'attributes': {},
+                                      'parameters': parameters,
+                                      'port_directions': directions, 'connections': pins}
+
+def next_state(cell, index, current, fix):
+    pins = cell['connections']
+    data = fix(pins['D'][index])
+    if cell['type'] == '$dff':
+        return data
+    enable = fix(pins['EN'][0])
+    out = new_bit()
+    if int(str(cell['parameters']['EN_POLARITY']), 2) == 1:
+        choice = {'A': [current], 'B': [data], 'S': [enable], 'Y': [out]}
+    else:
+        choice = {'A': [data], 'B': [current], 'S': [enable], 'Y': [out]}
+    add_cell('$mux', choice, {'WIDTH': 1})
+    return out
+
+# next state of every shared register in both copies
+gold_next = []
+gate_next = []
+for bit, target in shared.items():
+    gate_cell, index = gate_registers[bit]
+    gold_cell, gold_index = gold_registers[target]
+    gold_next.append(next_state(gold['cells'][gold_cell], gold_index, target, lambda b: b))
+    gate_next.append(next_state(gate['cells'][gate_cell], index, target, moved))
+
+# gate copy, registers of the cone only
+for name, cell in gate['cells'].items():
+    copy = dict(cell)
+    copy['connections'] = {pin: [moved(bit) for bit in bits]
+                           for pin, bits in cell['connections'].items()}
+    if cell['type'] in ('$dff', '$dffe'):
+        keep = [index for index, bit in enumerate(cell['connections']['Q']) if bit not in shared]
+        if not keep:
+            continue
+        for pin in ('D', 'Q'):
+            copy['connections'][pin] = [copy['connections'][pin][index] for index in keep]
+        copy['parameters'] = dict(cell['parameters'], WIDTH=len(keep))
+    cells['gate.' + name] = copy
+
+# registers outside the keep list become free inputs
+cut_bits = []
+if keep_patterns:
+    doomed = set()
+    for bit in gold_registers:
+        if not matches(keep_patterns, gold_every.get(bit, [])):
+            doomed.add(bit)
+    for bit in gate_registers:
+        if bit not in shared and not matches(keep_patterns, gate_every.get(bit, [])):
+            doomed.add(moved(bit))
+    for name in list(cells):
+        cell = cells[name]
+        if cell['type'] not in ('$dff', '$dffe'):
+            continue
+        keep = [index for index, bit in enumerate(cell['connections']['Q']) if bit not in doomed]
+        cut_bits.extend(bit for bit in cell['connections']['Q'] if bit in doomed)
+        if len(keep) == len(cell['connections']['Q']):
+            continue
+        if not keep:
+            del cells[name]
+            continue
+        cell = dict(cell)
+        cell['connections'] = dict(cell['connections'])
+        for pin in ('D', 'Q'):
+            cell['connections'][pin] = [cell['connections'][pin][index] for index in keep]
+        cell['parameters'] = dict(cell['parameters'], WIDTH=len(keep))
+        cells[name] = cell
+
+def differ(first, second):
+    out = new_bit()
+    add_cell('$ne', {'A': first, 'B': second, 'Y': [out]},
+             {'A_SIGNED': 0, 'B_SIGNED': 0, 'A_WIDTH': len(first),
+              'B_WIDTH': len(second), 'Y_WIDTH': 1})
+    return out
+
+gold_out = []
+gate_out = []
+for name, port in gold['ports'].items():
+    if port['direction'] == 'output':
+        gold_out += port['bits']
+        gate_out += [moved(bit) for bit in gate['ports'][name]['bits']]
+ports = {name: port for name, port in gold['ports'].items() if port['direction'] == 'input'}
+if cut_bits:
+    ports['cut'] = {'direction': 'input', 'bits': cut_bits}
+ports['output_differ'] = {'direction': 'output', 'bits': [differ(gold_out, gate_out)]}
+ports['state_differ'] = {'direction': 'output',
+                         'bits': [differ(gold_next, gate_next) if gold_next else '0']}
+
+netnames = dict(gold['netnames'])
+for name, net in gate['netnames'].items():
+    netnames['gate.' + name] = dict(net, bits=[moved(bit) for bit in net['bits']])
+
+module = {'attributes': {}, 'ports': ports, 'cells': cells, 'netnames': netnames}
+json.dump({'modules': {'shared': module}}, open(sys.argv[4], 'w'))
+open(sys.argv[5], 'w').write(''.join('%s\n' % label for label in sorted(cone + unpaired)))
+print('share.py: %d register bits shared, %d apart (%d unpaired), %d cut'
+      % (len(shared), len(cone) + len(unpaired), len(unpaired), len(cut_bits)))
+EOF
+
+# Both resets are held low for the first four cycles from an all-zero start,
+# then every input is free, resets included. Output differences count from
+# cycle 7, register differences from the start.
+cat > "$work/harness.py" << 'EOF'
+import json
+import re
+import sys
+
+module = json.load(open(sys.argv[1]))['modules']['shared']
+ports = [(name, len(port['bits'])) for name, port in module['ports'].items()
+         if port['direction'] == 'input']
 if not any(name == 'rst_n' for name, _ in ports):
-    sys.exit('harness.py: no rst_n port on gold')
+    sys.exit('harness.py: no rst_n port')
 
 def local(name):
     return 'in_' + re.sub(r'\W', '_', name)
 
 text = ['module harness (']
 text.append(',\n'.join(['  input [%d:0] %s' % (width - 1, local(name)) for name, width in ports]
-                       + ['  output bad']))
+                       + ['  output bad_output', '  output bad_state']))
 text.append(');')
 text.append("  reg [2:0] start = 3'd0;")
 text.append("  always @(posedge in_clk) if (start != 3'd7) start <= start + 3'd1;")
-text.append('  wire trigger;')
+text.append('  wire output_differ;')
+text.append('  wire state_differ;')
 links = []
 for name, _ in ports:
     value = local(name)
     if name in ('rst_n', 'presetn'):
         value = "(start < 3'd4) ? 1'b0 : %s" % value
-    links.append('    .\\in_%s (%s)' % (name, value))
-links.append('    .trigger (trigger)')
-text.append('  miter compare (\n' + ',\n'.join(links) + '\n  );')
-text.append("  assign bad = trigger & (start == 3'd7);")
+    links.append('    .\\%s (%s)' % (name, value))
+links.append('    .output_differ (output_differ)')
+links.append('    .state_differ (state_differ)')
+text.append('  shared compare (\n' + ',\n'.join(links) + '\n  );')
+text.append("  assign bad_output = output_differ & (start == 3'd7);")
+text.append('  assign bad_state = state_differ;')
 text.append('endmodule')
 open(sys.argv[2], 'w').write('\n'.join(text) + '\n')
 EOF
@@ -143,9 +353,12 @@ EOF
 # Flat netlist of one RTL copy
 # ---------------------------------------------------------------------------
 
-# The SRAM macros and the configuration crossing are cut. Their inputs become
-# outputs that the miter compares, and their outputs become inputs that both
-# copies share, so the pclk domain drops out of the proof.
+# The SRAM macros and the configuration outputs of the crossing are cut. Their
+# inputs become outputs that the miter compares, and their outputs become
+# inputs that both copies share, so nothing from the pclk domain reaches the
+# core. core_status stays whole, because its net is the sequencer's own
+# running, waiting and count registers, and cutting it would let the core read
+# those registers as free inputs.
 flatten_copy() {
     local folder=$1 name=$2 files=""
     for file in $sources; do
@@ -168,7 +381,7 @@ flatten_copy() {
     yosys -q -l "$folder/cut.log" -p "
         read_json $folder/ungated.json
         expose -evert t:fakeram7_256x34
-        expose -cut w:cfg_valid w:cfg_shadow w:core_status
+        expose -cut w:cfg_valid w:cfg_shadow
         rename tvu $name
         opt_clean
         write_rtlil $folder/$name.il" > /dev/null || return 1
@@ -178,27 +391,14 @@ flatten_copy() {
 # Miter and proof
 # ---------------------------------------------------------------------------
 
-prove() {
-    local patch=$1 name folder verdict
-    name=$(basename "$patch" .patch)
-    folder="$work/$name"
-    mkdir -p "$folder"
-    cp -r "$root/rtl" "$folder/rtl"
-    if ! (cd "$folder" && patch -p1 -s < "$patch"); then
-        echo "prove_mutants: $name FAILED (patch does not apply)"
-        return 1
-    fi
-    if ! flatten_copy "$folder" gate; then
-        echo "prove_mutants: $name FAILED (no netlist, see $folder)"
-        return 1
-    fi
-
-    python3 "$work/harness.py" "$work/original/gold.il" "$folder/harness.v" || return 1
-    if ! yosys -q -l "$folder/miter.log" -p "
-        read_rtlil $work/original/gold.il
-        read_rtlil $folder/gate.il
-        miter -equiv -flatten gold gate miter
-        read_verilog $folder/harness.v
+shared_miter() {
+    local folder=$1 cone=$2 kind=$3
+    python3 "$work/share.py" "$work/original/gold.json" "$folder/gate.json" "$cone" \
+        "$folder/$kind.json" "$folder/apart.txt" "$kind" > "$folder/$kind.log" || return 1
+    python3 "$work/harness.py" "$folder/$kind.json" "$folder/$kind.v" || return 1
+    yosys -q -l "$folder/$kind.yosys.log" -p "
+        read_json $folder/$kind.json
+        read_verilog $folder/$kind.v
         hierarchy -top harness
         proc
         flatten
@@ -211,27 +411,93 @@ prove() {
         aigmap
         setundef -zero
         opt_clean
-        write_aiger -zinit -miter -map $folder/miter.map $folder/miter.aig" > /dev/null 2> "$folder/miter.err"; then
+        write_aiger -zinit -map $folder/$kind.map $folder/$kind.aig" > /dev/null 2> "$folder/$kind.err"
+}
+
+# Output number of bad_output in the AIGER file, empty if it is constant
+output_index() {
+    awk '$1 == "output" && $4 == "bad_output" { print $2 }' "$1"
+}
+
+failing_output() {
+    sed -n 's/.*Output \([0-9]*\) of miter .* was asserted in frame.*/\1/p' "$1" | head -1
+}
+
+prove() {
+    local patch=$1 name folder cone model verdict reason started output failing
+    name=$(basename "$patch" .patch)
+    folder="$work/$name"
+    started=$SECONDS
+    mkdir -p "$folder"
+    cp -r "$root/rtl" "$folder/rtl"
+    if ! (cd "$folder" && patch -p1 -s < "$patch"); then
+        echo "prove_mutants: $name FAILED (patch does not apply)"
+        return 1
+    fi
+    if ! flatten_copy "$folder" gate; then
+        echo "prove_mutants: $name FAILED (no netlist, see $folder)"
+        return 1
+    fi
+    yosys -q -p "read_rtlil $folder/gate.il; write_json $folder/gate.json" > /dev/null || return 1
+
+    cone="$cases/$name.cone"
+    [ -f "$cone" ] || cone=/dev/null
+    if ! shared_miter "$folder" "$cone" whole; then
         echo "prove_mutants: $name FAILED (no miter, see $folder)"
         return 1
     fi
+    sed "s/^/  $name: /" "$folder/whole.log"
 
-    # A short bounded search first, then signal correspondence between the
-    # two copies and PDR on what stays apart. Status 1 is a proof.
-    # dprove leaves the unsolved miter in the working folder
-    (cd "$folder" && timeout $((seconds + 900)) yosys-abc -c "read_aiger miter.aig; print_stats;
-        bmc3 -F 24 -T 60; &get; &scorr; &put; print_stats;
-        dprove -T $seconds -r -m -f -j -i -c -b; print_status" > abc.log 2>&1) || true
+    # Bounded search on the whole miter, so a trace here is a real one
+    (cd "$folder" && timeout 300 yosys-abc -c "read_aiger whole.aig; print_stats;
+        bmc3 -F 24 -T 60; print_status" > bmc.log 2>&1) || true
 
-    if grep -q "was asserted in frame" "$folder/abc.log"; then
-        verdict=FAILED
-    elif grep -q "^Status = 1 " "$folder/abc.log"; then
-        verdict=proved
+    # PDR after signal correspondence, on the reduced miter if the cone file
+    # has a keep section
+    if grep -q "^keep:" "$cone"; then
+        if ! shared_miter "$folder" "$cone" reduced; then
+            echo "prove_mutants: $name FAILED (no reduced miter, see $folder)"
+            return 1
+        fi
+        sed "s/^/  $name: /" "$folder/reduced.log"
+        model=reduced
     else
-        verdict=UNDECIDED
+        model=whole
     fi
-    grep -E "i/o =|asserted in frame|Reached timeout|UNDECIDED|^Status =" "$folder/abc.log" | sed "s/\x1b\[[0-9;]*m//g; s/^/  $name: /" || true
-    echo "prove_mutants: $name $verdict"
+    if ! grep -q "was asserted in frame" "$folder/bmc.log"; then
+        (cd "$folder" && timeout $((seconds + 900)) yosys-abc -c "read_aiger $model.aig; print_stats;
+            &get; &scorr; &put; print_stats; pdr -T $seconds; print_status" > pdr.log 2>&1) || true
+    fi
+
+    output=$(output_index "$folder/whole.map")
+    failing=$(failing_output "$folder/bmc.log")
+    verdict=UNDECIDED
+    reason=""
+    if [ -n "$failing" ]; then
+        if [ "$failing" = "$output" ]; then
+            verdict=FAILED
+            reason=" (outputs differ)"
+        else
+            reason=" (a register outside the cone differs)"
+        fi
+    elif [ -f "$folder/pdr.log" ]; then
+        failing=$(failing_output "$folder/pdr.log")
+        if grep -q "^Status = 1 " "$folder/pdr.log"; then
+            verdict=proved
+        elif [ -n "$failing" ] && [ "$model" = whole ] && [ "$failing" = "$output" ]; then
+            verdict=FAILED
+            reason=" (outputs differ)"
+        elif [ -n "$failing" ] && [ "$model" = whole ]; then
+            reason=" (a register outside the cone differs)"
+        elif [ -n "$failing" ]; then
+            reason=" (trace on the reduced miter only)"
+        fi
+    fi
+    cat "$folder/bmc.log" "$folder/pdr.log" 2> /dev/null |
+        grep -E "i/o =|asserted in frame|No output asserted|Reached timeout|Property proved|^Status =" |
+        sed "s/\x1b\[[0-9;]*m//g; s/^/  $name: /" || true
+    echo "  $name: $((SECONDS - started)) s"
+    echo "prove_mutants: $name $verdict$reason"
     [ "$verdict" = proved ]
 }
 
@@ -250,6 +516,7 @@ echo "prove_mutants: $mode, $(echo "$patches" | wc -l) patches, PDR limit $secon
 mkdir -p "$work/original"
 cp -r "$root/rtl" "$work/original/rtl"
 flatten_copy "$work/original" gold
+yosys -q -p "read_rtlil $work/original/gold.il; write_json $work/original/gold.json" > /dev/null
 
 failed=0
 for patch in $patches; do
