@@ -7,8 +7,8 @@ Run 010: block-level proofs for the surviving mutants
 #####################################################
 
 The sign-off mutants check and ``scripts/prove_mutants.sh`` were run on the
-frozen RTL, the script at commit fbf9b99. The script's runs took 26 minutes
-(survivors) and 4 minutes (bad input) on four cores.
+frozen RTL, first with the script of commit fbf9b99 (section 3) and then
+with the shared miter (section 4), which proves mutant 23.
 
 1. Survivors
 ===========================================================================
@@ -107,8 +107,8 @@ These are arguments from the RTL, checked by no run at block level.
 3. Block-level proof
 ===========================================================================
 
-``scripts/prove_mutants.sh`` builds, for each patch, a miter of the whole
-block (``tvu``) against the patched copy and tries to prove that no output
+The first version of ``scripts/prove_mutants.sh`` (commit fbf9b99) builds,
+for each patch, a miter of the whole block (``tvu``) against the patched copy and tries to prove that no output
 differs. Both copies start from all zeros, both resets are held low for four
 cycles, and every input is free afterwards, resets included. The SRAM macros
 and the configuration crossing are cut: their inputs are compared as extra
@@ -157,19 +157,92 @@ inverts ``trk_valid``, and the ``--bad`` mode reports it as FAILED.
    prove_mutants: bad_trk_valid_inverted FAILED
    prove_mutants: 1 of 1 not proved
 
-Signal correspondence removes only about 3200 of the 32822 flip-flops, most likely because
-the two copies are equal only on reachable states. The invariants that tie
-the lanes' ``live`` and ``grid`` bits to the sequencer's ``stage_valid`` and
-to the solver's slot history are not found by PDR within the limit, so all
-three survivors stay undecided.
+Signal correspondence removes only about 3200 of the 32822 flip-flops. Two
+causes were found. The cut at the configuration crossing was made on
+``core_status``, whose net after flattening is the sequencer's own status
+registers, so every reader in the core saw them as free inputs and the
+invariants of section 2 could not hold. And the masking that the arguments
+rely on ("differs only while ``live[0]`` or ``stage_valid[1]`` is low") is
+a relation between registers, which signal correspondence cannot express.
 
-4. Open
+4. Shared miter
 ===========================================================================
 
-* No survivor is proved and none is killed. A test cannot kill them if the
-  arguments of section 2 hold, because the difference never reaches a port.
-* The proof needs those invariants written out, or a miter that shares every
-  register outside the few that can differ, so that PDR works on the control
-  alone.
-* The miter treats ``clk`` and ``pclk`` as one clock. The pclk domain is cut
-  off at the configuration crossing, so this restricts only the APB side.
+The script was then changed as follows, with the cone files committed beside
+the patches:
+
+* The crossing is cut at ``cfg_valid`` and ``cfg_shadow`` only, so the core
+  sees its real status.
+* Each survivor has a ``.cone`` file in ``tests/cases/mutants/`` that names
+  the registers that may differ. Every other register of the mutant copy is
+  replaced by its twin of the original, paired by name, and the miter
+  asserts, every cycle, that the two copies' next states of each shared
+  register are equal (output ``bad_state``). If that never fails, the two
+  whole copies stay equal outside the cone by induction from the common
+  start, so the proof on the shared copy is the proof on the two copies. A
+  wrong pairing or a cone that is too small can only make the proof fail.
+* The ``keep:`` section of a cone file turns every other register into a
+  free input. This only adds behaviour, and the next-state checks stay, so
+  a proof of the reduced miter holds for the whole one. A trace on the
+  reduced miter may be spurious and is reported as undecided.
+* ``bmc3`` runs 24 frames on the whole shared miter, where a trace is real
+  (FAILED). ``&scorr`` and PDR run on the reduced miter, and only
+  ``Status = 1`` counts as proved.
+
+The survivors run of the changed script took 19 minutes and ended with
+exit 1 (``PROVE_DIR=<folder> taskset -c 0-3 scripts/prove_mutants.sh``).
+
+::
+
+   lane_word_present_live: share.py: 16830 register bits shared, 71 apart (0 unpaired), 16055 cut
+   lane_word_present_live: Property proved.  Time =    83.33 sec
+   lane_word_present_live: Status = 1  Frames = 189   Cex is not defined.
+   prove_mutants: lane_word_present_live proved
+   solver_b_wait_regrid: Reached timeout (300 seconds) in frame 20.
+   prove_mutants: solver_b_wait_regrid UNDECIDED
+   solver_history_reset_address: Output 1 of miter "reduced" was asserted in frame 84.  Time =   130.38 sec
+   prove_mutants: solver_history_reset_address UNDECIDED (trace on the reduced miter only)
+   prove_mutants: 2 of 3 not proved
+
+The ``--bad`` mode still fails as it must (2 minutes):
+
+::
+
+   bad_trk_valid_inverted: Output 0 of miter "whole" was asserted in frame 7. Time =     0.38 sec
+   prove_mutants: bad_trk_valid_inverted FAILED (outputs differ)
+
+To see that the proof of mutant 23 is not empty, a scratch variant of lane 5
+that changes ``word_present[0]`` while ``live[0]`` is high was run through
+the same reduced miter, which flagged it (``bad_state``, frame 26). Without
+the ``keep:`` reduction, PDR on the shared miter of mutant 23 stopped
+undecided after 1200 s. These two runs were made from scratch folders and
+are not repeated by the script.
+
+The verdicts are given in the following table.
+
+====  ======================================  ===========  ==================================================
+No.   Patch                                   Verdict      Reason
+====  ======================================  ===========  ==================================================
+23    ``lane_word_present_live``              proved       PDR on the reduced shared miter, 83 s, 189 frames
+24    ``solver_history_reset_address``        UNDECIDED    trace on the reduced miter only, frame 84
+98    ``solver_b_wait_regrid``                UNDECIDED    PDR timeout on the whole shared miter, frame 20
+====  ======================================  ===========  ==================================================
+
+5. Open
+===========================================================================
+
+* Mutant 23 cannot change an output of the block from any state reachable
+  after reset, under the miter's assumptions below. It stays a survivor of
+  the sign-off draw, since no test can kill it.
+* Mutants 24 and 98 are neither killed nor proved. For 24 the stale point
+  spreads into the lanes' point registers, whose clock gates take
+  ``scan_en`` as test enable, and the trace on the reduced miter was not
+  checked on the whole one. For 98 the wrong wait flag changes which buffer
+  the solve reads, so the whole solver datapath differs for a while and the
+  reduced miter would need both copies of it.
+* Assumptions of every miter: both copies start from all zeros (registers
+  without a reset start equal), X is taken as 0, ``clk`` and ``pclk`` are one
+  clock, SRAM outputs are free inputs shared by both copies, and registers
+  behind a clock gate move to ``clk`` with the gate's enable. The pclk
+  domain reaches the core only through the two cut inputs, so the core's
+  result does not depend on how pclk is modelled.

@@ -50,7 +50,7 @@ recorded in `runs/`.
 | Window of 256 tracks | at most 21,250 cycles | 18,662 cycles | sign-off bench, run 009 |
 | Bench runs on the RTL and the netlists | all pass | 16 of 16 items; gatesim 24 of 24 | sign-off bench, gatesim, run 009 |
 | Line and branch coverage | at least 90% | 99.5% of lines, 98.0% of branches | sign-off coverage, run 009 |
-| Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 95.0%; 3 survivors, none killed, block-level proof undecided (below) | sign-off mutants, run 009; `make prove-mutants`, run 010 |
+| Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 95.0%; 3 survivors: one proved unable to change an output, two neither killed nor proved (below) | sign-off mutants, run 009; `make prove-mutants`, run 010 |
 | Synthesized cells (limit 1.5 x 100,000) | at most 150,000 | 98,300 (90,740 without buffers and ties) | sign-off size, run 009 |
 | Placed cells | about 108,000 planned (specification, section 1.3; the first estimate was 50,000) | 102,932 | sign-off placement, run 009 |
 | Bounding box, notch | frozen | 256.932 x 160.650 um, notch 102.762 x 72.360 um, vertices as frozen | `make check-floorplan`, run 009 |
@@ -109,7 +109,7 @@ those of 1.0.
 |---|---|
 | M8 straps over their own net's rails, joined to the M9 straps through the rails' stacks, drawn after the grid generator | `flow/m8_straps.tcl`; specification, section 8.3; integration notes, section 4 |
 | Early timing models beside the late ones at SS and FF, and a model check that judges the earliest arrival | `scripts/early_model.tcl`, `scripts/check_views.tcl`; integration notes, section 8 |
-| Block-level proofs for the three surviving mutants (undecided) | `scripts/prove_mutants.sh`, `runs/010_mutant_proofs.rst` |
+| Block-level proofs for the three surviving mutants (one proved, two undecided) | `scripts/prove_mutants.sh`, `tests/cases/mutants/`, `runs/010_mutant_proofs.rst` |
 | Lane table written into `build/` and copied by its own target | `make lane-table`, `make lane-table-commit` |
 
 The views of run 009 (LEF, late and early models at SS and FF) are
@@ -141,14 +141,15 @@ Closed:
   that of run 008, since every M9 strap is taken as an ideal supply.
 
 Open:
-- Three surviving mutants are not killed by any test: lane 5's
-  word-present term at grid points without a track (mutant 23), the reset
-  write of the solver's second history word (24) and the solver's
-  segment-B wait flag on a regrid (98). Each changes an output of its own
-  unit, and by the RTL's gating the difference never reaches an output of
-  the block, which would explain why no bench run sees it. No run shows
-  that at block level: the block-level proof (`make prove-mutants`, run
-  010) ends undecided for all three after 300 s of PDR each.
+- Three surviving mutants are not killed by any test. Each changes an
+  output of its own unit, and by the RTL's gating the difference never
+  reaches an output of the block. For lane 5's word-present term at grid
+  points without a track (mutant 23) the block-level proof shows this
+  (`make prove-mutants`, run 010: PDR on a miter of the block and the
+  mutant that shares every register outside the mutant's cone, proved in
+  83 s). The reset write of the solver's second history word (24) and the
+  solver's segment-B wait flag on a regrid (98) are neither killed nor
+  proved: the proof ends undecided for both.
 - The release run of 1.1 has not been made.
 - The M8 straps pass within 0.13 um of the other net's stack pads, so the
   deck's M8.S.8 rule (1 um beside an edge of 1 um or more) marks them: 478
@@ -271,7 +272,7 @@ its inputs changes, not their dates.
 | `make check-views-fault` | the model check on faulty copies of the models, which it must fail |
 | `make views-commit` | copies the LEF and the four models from `build/views/` into `views/` |
 | `make lane-table-commit` | writes the lane table of `build/` into the specification (`RUN_NAME` names the run) |
-| `make prove-mutants`, `prove-mutants-bad` | block-level proofs for the surviving mutants (about 30 minutes, not in CI), and the proof run once on a bad patch |
+| `make prove-mutants`, `prove-mutants-bad` | block-level proofs for the surviving mutants (about 20 minutes, not in CI), and the proof run once on a bad patch |
 | `make grid-picture` | M8 and M9 of the final GDS, the whole die and a detail (`doc/images/grid.png`, `grid_detail.png`) |
 | `make own-checks-fail` | each own check run once on a bad input, which it must fail |
 | `make picture` | the layout picture of this page, from the final GDS (KLayout) |
