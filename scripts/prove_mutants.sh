@@ -10,11 +10,16 @@ work="${PROVE_DIR:-$root/build/prove_mutants}"
 seconds="${PROVE_SECONDS:-300}"
 
 mode=survivors
-case "${1:-}" in
-    "")    ;;
-    --bad) mode=bad ;;
-    *)     echo "usage: $0 [--bad]" >&2; exit 2 ;;
-esac
+tests=function
+names=()
+for argument in "$@"; do
+    case "$argument" in
+        --bad)       mode=bad ;;
+        --free-scan) tests=free ;;
+        -*)          echo "usage: $0 [--bad] [--free-scan] [patch name ...]" >&2; exit 2 ;;
+        *)           names+=("$argument") ;;
+    esac
+done
 
 sources="tvu_sync tvu_reset_sync tvu_clock_gate tvu_sram tvu_bank tvu_mul18
          tvu_lane tvu_tree tvu_recip tvu_solver tvu_seq tvu_out tvu_obs_in
@@ -311,17 +316,22 @@ EOF
 
 # Both resets are held low for the first four cycles from an all-zero start,
 # then every input is free, resets included. Output differences count from
-# cycle 7, register differences from the start.
+# cycle 7, register differences from the start. The test inputs are held at
+# their function values (scan_en and scan_in low) unless --free-scan is given,
+# because scan_en opens every clock gate and the block is then shifting, not
+# computing.
 cat > "$work/harness.py" << 'EOF'
 import json
 import re
 import sys
 
 module = json.load(open(sys.argv[1]))['modules']['shared']
+tests = sys.argv[3]
 ports = [(name, len(port['bits'])) for name, port in module['ports'].items()
          if port['direction'] == 'input']
-if not any(name == 'rst_n' for name, _ in ports):
-    sys.exit('harness.py: no rst_n port')
+for needed in ('rst_n', 'presetn', 'scan_en', 'scan_in'):
+    if not any(name == needed for name, _ in ports):
+        sys.exit('harness.py: no %s port' % needed)
 
 def local(name):
     return 'in_' + re.sub(r'\W', '_', name)
@@ -335,10 +345,12 @@ text.append("  always @(posedge in_clk) if (start != 3'd7) start <= start + 3'd1
 text.append('  wire output_differ;')
 text.append('  wire state_differ;')
 links = []
-for name, _ in ports:
+for name, width in ports:
     value = local(name)
     if name in ('rst_n', 'presetn'):
         value = "(start < 3'd4) ? 1'b0 : %s" % value
+    if name in ('scan_en', 'scan_in') and tests == 'function':
+        value = "%d'd0" % width
     links.append('    .\\%s (%s)' % (name, value))
 links.append('    .output_differ (output_differ)')
 links.append('    .state_differ (state_differ)')
@@ -347,6 +359,108 @@ text.append("  assign bad_output = output_differ & (start == 3'd7);")
 text.append('  assign bad_state = state_differ;')
 text.append('endmodule')
 open(sys.argv[2], 'w').write('\n'.join(text) + '\n')
+EOF
+
+# A PDR trace of the reduced miter may lean on the free values of its cut
+# registers. Its port values are replayed on the whole miter from the common
+# start, and only a failure there is a real trace.
+cat > "$work/replay.py" << 'EOF'
+import re
+import sys
+
+def read_map(path):
+    inputs = {}
+    outputs = {}
+    for line in open(path):
+        kind, index, bit, name = line.split()
+        if kind == 'input':
+            inputs[int(index)] = (name, int(bit))
+        elif kind == 'output':
+            outputs[int(index)] = name
+    return inputs, outputs
+
+def read_aig(path):
+    data = open(path, 'rb').read()
+    end = data.index(b'\n')
+    header = data[:end].split()
+    if header[0] != b'aig':
+        sys.exit('replay.py: %s is not a binary AIGER file' % path)
+    _, inputs, latches, outputs, ands = map(int, header[1:6])
+    position = end + 1
+    nexts = []
+    for _ in range(latches):
+        end = data.index(b'\n', position)
+        fields = data[position:end].split()
+        if len(fields) > 1 and fields[1] != b'0':
+            sys.exit('replay.py: latch with a nonzero start in %s' % path)
+        nexts.append(int(fields[0]))
+        position = end + 1
+    results = []
+    for _ in range(outputs):
+        end = data.index(b'\n', position)
+        results.append(int(data[position:end]))
+        position = end + 1
+    gates = []
+
+    def number():
+        nonlocal position
+        value = 0
+        shift = 0
+        while True:
+            byte = data[position]
+            position += 1
+            value |= (byte & 0x7f) << shift
+            shift += 7
+            if not byte & 0x80:
+                return value
+
+    for index in range(ands):
+        left = 2 * (inputs + latches + index + 1)
+        first = left - number()
+        second = first - number()
+        gates.append((left >> 1, first, second))
+    return inputs, nexts, results, gates
+
+trace_model, trace_map, trace_file, trace_log, model, model_map = sys.argv[1:7]
+trace_inputs, _ = read_map(trace_map)
+frame = re.search(r'asserted in frame (\d+)', open(trace_log).read())
+if not frame:
+    sys.exit('replay.py: no failing frame in %s' % trace_log)
+frames = int(frame.group(1)) + 1
+bits = open(trace_file).read().split()[0].rstrip('#')
+start = len(bits) - frames * len(trace_inputs)
+if start < 0:
+    sys.exit('replay.py: %s is shorter than %d frames' % (trace_file, frames))
+vectors = [bits[start + k * len(trace_inputs):start + (k + 1) * len(trace_inputs)]
+           for k in range(frames)]
+
+inputs, nexts, results, gates = read_aig(model)
+model_inputs, model_outputs = read_map(model_map)
+source = {value: index for index, value in trace_inputs.items()}
+missing = [index for index in range(inputs) if model_inputs[index] not in source]
+if missing:
+    sys.exit('replay.py: %d inputs of %s are not in the trace' % (len(missing), model))
+
+value = bytearray(inputs + len(nexts) + len(gates) + 1)
+state = [0] * len(nexts)
+failed = None
+for frame, vector in enumerate(vectors):
+    for index in range(inputs):
+        value[index + 1] = vector[source[model_inputs[index]]] == '1'
+    value[inputs + 1:inputs + 1 + len(nexts)] = bytes(state)
+    for variable, first, second in gates:
+        value[variable] = (value[first >> 1] ^ (first & 1)) & (value[second >> 1] ^ (second & 1))
+    asserted = [model_outputs[index] for index, literal in enumerate(results)
+                if value[literal >> 1] ^ (literal & 1)]
+    if asserted:
+        failed = (frame, asserted)
+        break
+    state = [value[literal >> 1] ^ (literal & 1) for literal in nexts]
+
+if failed:
+    print('replay.py: %s asserted in frame %d of the whole miter' % (' '.join(failed[1]), failed[0]))
+else:
+    print('replay.py: no output asserted in the %d frames of the trace' % frames)
 EOF
 
 # ---------------------------------------------------------------------------
@@ -395,7 +509,7 @@ shared_miter() {
     local folder=$1 cone=$2 kind=$3
     python3 "$work/share.py" "$work/original/gold.json" "$folder/gate.json" "$cone" \
         "$folder/$kind.json" "$folder/apart.txt" "$kind" > "$folder/$kind.log" || return 1
-    python3 "$work/harness.py" "$folder/$kind.json" "$folder/$kind.v" || return 1
+    python3 "$work/harness.py" "$folder/$kind.json" "$folder/$kind.v" "$tests" || return 1
     yosys -q -l "$folder/$kind.yosys.log" -p "
         read_json $folder/$kind.json
         read_verilog $folder/$kind.v
@@ -466,7 +580,12 @@ prove() {
     fi
     if ! grep -q "was asserted in frame" "$folder/bmc.log"; then
         (cd "$folder" && timeout $((seconds + 900)) yosys-abc -c "read_aiger $model.aig; print_stats;
-            &get; &scorr; &put; print_stats; pdr -T $seconds; print_status" > pdr.log 2>&1) || true
+            &get; &scorr; &put; print_stats; pdr -T $seconds; print_status;
+            write_cex pdr.cex" > pdr.log 2>&1) || true
+    fi
+    if [ "$model" = reduced ] && grep -q "was asserted in frame" "$folder/pdr.log" 2> /dev/null; then
+        python3 "$work/replay.py" "$folder/reduced.aig" "$folder/reduced.map" "$folder/pdr.cex" \
+            "$folder/pdr.log" "$folder/whole.aig" "$folder/whole.map" > "$folder/replay.log" 2>&1 || true
     fi
 
     output=$(output_index "$folder/whole.map")
@@ -484,6 +603,13 @@ prove() {
         failing=$(failing_output "$folder/pdr.log")
         if grep -q "^Status = 1 " "$folder/pdr.log"; then
             verdict=proved
+        elif grep -q "bad_output asserted" "$folder/replay.log" 2> /dev/null; then
+            verdict=FAILED
+            reason=" (outputs differ, trace replayed on the whole miter)"
+        elif grep -q "bad_state asserted" "$folder/replay.log" 2> /dev/null; then
+            reason=" (a register outside the cone differs, trace replayed on the whole miter)"
+        elif grep -q "no output asserted" "$folder/replay.log" 2> /dev/null; then
+            reason=" (trace on the reduced miter only, none on the whole one)"
         elif [ -n "$failing" ] && [ "$model" = whole ] && [ "$failing" = "$output" ]; then
             verdict=FAILED
             reason=" (outputs differ)"
@@ -493,8 +619,8 @@ prove() {
             reason=" (trace on the reduced miter only)"
         fi
     fi
-    cat "$folder/bmc.log" "$folder/pdr.log" 2> /dev/null |
-        grep -E "i/o =|asserted in frame|No output asserted|Reached timeout|Property proved|^Status =" |
+    cat "$folder/bmc.log" "$folder/pdr.log" "$folder/replay.log" 2> /dev/null |
+        grep -E "i/o =|asserted in frame|No output asserted|Reached timeout|Property proved|^Status =|^replay.py" |
         sed "s/\x1b\[[0-9;]*m//g; s/^/  $name: /" || true
     echo "  $name: $((SECONDS - started)) s"
     echo "prove_mutants: $name $verdict$reason"
@@ -511,8 +637,17 @@ else
     patches=$(ls "$cases"/*.patch 2> /dev/null | grep -v '/bad_' || true)
 fi
 [ -n "$patches" ] || { echo "prove_mutants: no patch in $cases" >&2; exit 1; }
+if [ ${#names[@]} -ne 0 ]; then
+    chosen=""
+    for name in "${names[@]}"; do
+        match=$(echo "$patches" | grep "/$name.patch$" || true)
+        [ -n "$match" ] || { echo "prove_mutants: no patch $name in $cases" >&2; exit 1; }
+        chosen="$chosen$match"$'\n'
+    done
+    patches=${chosen%$'\n'}
+fi
 
-echo "prove_mutants: $mode, $(echo "$patches" | wc -l) patches, PDR limit $seconds s, work in $work"
+echo "prove_mutants: $mode, $(echo "$patches" | wc -l) patches, PDR limit $seconds s, test inputs $tests, work in $work"
 mkdir -p "$work/original"
 cp -r "$root/rtl" "$work/original/rtl"
 flatten_copy "$work/original" gold
