@@ -23,8 +23,10 @@ clean clone of commit 13941b3, whose grid has the M8 straps, and the
 timing models written from it. The other sections give run 008, ``make
 signoff`` from a clean clone of commit 4e2a21a, whose layout below M8 run
 009 repeats (the same routing iterations, wire length and via count).
-Release 1.0, judged by the release run on run 008's build at commit
-467e7c1, is signed off. The release run of 1.1 has not been made.
+Release 1.1 is commit 6515608. Its release run (run 011, ``make signoff``
+from a clean clone of that commit, then ``signoff run --release`` on its
+build) passed, and its views and figures equal those of run 009 given
+here.
 
 2. Outline
 ==========

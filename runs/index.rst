@@ -23,10 +23,11 @@ Run   Stage reached            Commit       WNS      TNS    Hold    Overflow   D
 008   GDS, whole sign-off      4e2a21a      +23.0    0      +7.57   0          0     12,882       ``008_closure_rebuild.rst``
 009   GDS, whole sign-off      13941b3      +23.0    0      +7.53   0          0     12,882       ``009_grid_rebuild.rst``
 010   mutant proofs (RTL)      23dd8ce      n/a      n/a    n/a     n/a        n/a   n/a          ``010_mutant_proofs.rst``
-012   mutant proofs (RTL)      see record   n/a      n/a    n/a     n/a        n/a   n/a          ``012_mutant_proofs_function.rst``
+011   GDS, release run of 1.1  6515608      +23.0    0      +7.53   0          0     12,882       ``011_release_1_1.rst``
+012   mutant proofs (RTL)      4eba576      n/a      n/a    n/a     n/a        n/a   n/a          ``012_mutant_proofs_function.rst``
 ===== ======================== ============ ======== ====== ======= ========== ===== ============ ===================================
 
-Run 004, 005, 007, 008 and 009 figures are sign-off's (setup, hold, DRC markers beyond the
+Run 004, 005, 007, 008, 009 and 011 figures are sign-off's (setup, hold, DRC markers beyond the
 stock rules) and the routers' (overflow). The area of run 005 is that of the
 netlist after constant cells are replaced by ties.
 The slack of runs 002 and 003 is measured after ``repair_design`` in the

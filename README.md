@@ -15,9 +15,10 @@ northeast corner cut away for the tracker's line buffers.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture (`make picture`) shows M3 to M7 of the GDS of run 008: the seven
-banks stand as teeth on the north and south edges, and the notch at the
-northeast is empty. The placement of run 008 by unit is in
+The picture (`make picture`) shows M3 to M7 of the GDS of run 008, which
+the GDS of release 1.1 (run 011) gives byte for byte: the seven banks stand
+as teeth on the north and south edges, and the notch at the northeast is
+empty. The placement of run 008 by unit is in
 `doc/images/placed.png` (specification, section 8.4).
 
 **Release 1.0 is signed off.** Run 008 rebuilt it from a clean clone in one
@@ -26,57 +27,59 @@ northeast is empty. The placement of run 008 by unit is in
 passed; not applicable: lock, frozen, antenna, levels, faults`, with an
 empty pending list. Every own script passed on the final database.
 
-**Release 1.1 is built but not yet released.** It adds M8 straps to the
-power grid, timing models with the earliest arrival and block-level proofs
-for the surviving mutants. Run 009, `make signoff` in one call from a clean
-clone of commit 13941b3 (the new grid) with an empty build folder, ended
-`SIGNOFF PASS tvu: 28 passed` with every own script passing. The release
-run of 1.1, `make signoff` from a clean checkout of the commit that holds
-run 009's views and then `signoff run --release` on its build, has not
-been made. The items that stay open are listed under Status.
+**Release 1.1 is signed off.** It adds M8 straps to the power grid and
+timing models with the earliest arrival. Its release run (run 011) was
+`make signoff` in one call from a clean clone of commit 6515608 with an
+empty build folder, pinned to 8 cores, which ended `SIGNOFF PASS tvu: 28
+passed` with every own script passing and the checkout unchanged, and then
+`signoff run signoff/tvu.toml -j 10 --release` on that build, which ended
+`SIGNOFF PASS tvu: 29 passed; not applicable: lock, frozen, antenna,
+levels, faults`, with `rebuilt` 5 of 5 and `record` 17 of 17 and an empty
+pending list. The items that stay open are listed under Status.
 
 ## Targets and results
 
-The figures come from run 009, `make signoff` in one call from a clean
-clone of commit 13941b3 with an empty build folder, pinned to 8 cores, and
-from `make views`, `make check-views` and `make hold-buffers` of commit
-e0ba7cc on its final database. The layout below M8 is that of run 008: the
-router's 41 iterations, wire length and via count are the same. Runs are
-recorded in `runs/`.
+The figures come from run 011, the release run of release 1.1 at commit
+6515608: `make signoff` in one call from a clean clone with an empty build
+folder, pinned to 8 cores, `signoff run --release` on its build and `make
+hold-buffers` on its databases. Its figures equal those of run 009 (commit
+13941b3), and the layout below M8 is that of run 008: the router's 41
+iterations, wire length and via count are the same. The mutant proofs are
+from run 012 (commit 4eba576). Runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Track interval, sustained workload | at most 80 cycles | 72 cycles | sign-off bench, run 009 |
-| Window of 256 tracks | at most 21,250 cycles | 18,662 cycles | sign-off bench, run 009 |
-| Bench runs on the RTL and the netlists | all pass | 16 of 16 items; gatesim 24 of 24 | sign-off bench, gatesim, run 009 |
-| Line and branch coverage | at least 90% | 99.5% of lines, 98.0% of branches | sign-off coverage, run 009 |
-| Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 95.0%; 3 survivors: one proved unable to change an output, two neither killed nor proved (below) | sign-off mutants, run 009; `make prove-mutants`, run 010 |
-| Synthesized cells (limit 1.5 x 100,000) | at most 150,000 | 98,300 (90,740 without buffers and ties) | sign-off size, run 009 |
-| Placed cells | about 108,000 planned (specification, section 1.3; the first estimate was 50,000) | 102,932 | sign-off placement, run 009 |
-| Bounding box, notch | frozen | 256.932 x 160.650 um, notch 102.762 x 72.360 um, vertices as frozen | `make check-floorplan`, run 009 |
-| Utilization over the L | 47% at freeze | 46.2% at the floorplan, 49.9% placed | `make check-floorplan`, run 009 |
-| Global route overflow | 0 | 0 | global route, run 009 |
-| Router violations | 0 | 0 after 41 iterations | detailed route, run 009 |
-| Setup at SS, TT, FF | not negative | +23.0, +166.1, +233.4 ps; shift mode +755.1 ps at SS | sign-off slack, run 009 |
-| Hold at SS, TT, FF | not negative | +17.3, +13.9, +7.5 ps, in both modes | sign-off slack, run 009 |
-| Slew, capacitance, fanout | within limits | 19 of 19 items pass | sign-off electrical, run 009 |
-| Hold buffers | fewest that hold needs | 3,186 (1,562 scan shift, 1,624 functional), 3.1% of placed cells | `make hold-buffers`, run 009 |
-| ECO stage | bounded, ends in minutes | 1 threshold-voltage swap, 0 cells added, 0 nets rerouted | ECO stage, run 009 |
-| RTL against the netlist | equal | 7 of 7 items pass | sign-off rtl, run 009 |
-| Netlist against the layout | equal | 6 of 6 items pass | sign-off equiv, run 009 |
-| Power grid on M8 and M9 | straps on M8 and M9 only | M9 straps 1.6 um every 6 um; 49 M8 straps 0.24 um, every 12.42 um a net, joined to M9 at 191 VDD and 204 VSS stacks | floorplan log and sign-off grid (7 of 7), run 009 |
-| SRAM supplies, LVS, routing | pass | pass | sign-off macros, lvs, routing, run 009 |
-| Static IR drop | at most 3% | 1.60% on VSS (11.2 mV), 1.20% on VDD (8.42 mV), as in run 008 without M8 straps | sign-off ir, run 009 |
-| Power, sustained workload | reported | 68.9 mW (31.4 mW in the SRAMs) | sign-off power, run 009 |
-| DRC | no marker beyond the stock rules | 0 beyond them (34,268 in 17 stock rules, 478 of them M8.S.8 beside the M8 straps; 89 of 442 windows) | sign-off drc, run 009 |
-| SLVT share of cells, routed | at most 28% | 0.6% of 102,932 | `make check-latency`, run 009 |
-| Fixed latencies | gather 4 cycles, broadcast 2 | every hop present, no stage skipped | `make check-latency`, run 009 |
-| Scan chains shift | every chain | 8 of 8 chains (2,335, 6 x 2,334, 161) | `make scan-sim` on the final database, run 009 |
-| Per-lane gather and broadcast | table | gather 70.5 to 161.7 um, slack 368.0 to 411.2 ps; broadcast 52.4 to 85.4 um, slack 605.0 to 654.1 ps | `make lane-table`, run 009 (specification, section 8.5) |
-| Control outputs known after reset | none unknown | 8 passed | `make reset-sim`, run 009 |
-| LEF view | free notch, `obs_` pins on its edges | 3 of 3 items | `make check-lef`, run 009 |
-| Timing models against the block | earliest and latest arrival within 3 ps | no miss: 76 rows pass (worst -2.4 ps, earliest arrival of `trk_data[80]` at SS and 16 fF), 48 transition rows listed, 8 untimed | `make check-views` at e0ba7cc, run 009 |
-| Committed views equal a fresh build | equal | 3 of 3 in run 009, against the views of run 008 (Liberty within 1%) | sign-off rebuilt, run 009 |
+| Track interval, sustained workload | at most 80 cycles | 72 cycles | sign-off bench, run 011 |
+| Window of 256 tracks | at most 21,250 cycles | 18,662 cycles | sign-off bench, run 011 |
+| Bench runs on the RTL and the netlists | all pass | 16 of 16 items; gatesim 24 of 24 | sign-off bench, gatesim, run 011 |
+| Line and branch coverage | at least 90% | 99.5% of lines, 98.0% of branches | sign-off coverage, run 011 |
+| Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 95.0%; 3 survivors: one proved unable to change an output, two neither killed nor proved (below) | sign-off mutants, run 011; `make prove-mutants`, run 012 |
+| Synthesized cells (limit 1.5 x 100,000) | at most 150,000 | 98,300 (90,740 without buffers and ties) | sign-off size, run 011 |
+| Placed cells | about 108,000 planned (specification, section 1.3; the first estimate was 50,000) | 102,932 | sign-off placement, run 011 |
+| Bounding box, notch | frozen | 256.932 x 160.650 um, notch 102.762 x 72.360 um, vertices as frozen | `make check-floorplan`, run 011 |
+| Utilization over the L | 47% at freeze | 46.2% at the floorplan, 49.9% placed | `make check-floorplan`, run 011 |
+| Global route overflow | 0 | 0 | global route, run 011 |
+| Router violations | 0 | 0 after 41 iterations | detailed route, run 011 |
+| Setup at SS, TT, FF | not negative | +23.0, +166.1, +233.4 ps; shift mode +755.1 ps at SS | sign-off slack, run 011 |
+| Hold at SS, TT, FF | not negative | +17.3, +13.9, +7.5 ps, in both modes | sign-off slack, run 011 |
+| Slew, capacitance, fanout | within limits | 19 of 19 items pass | sign-off electrical, run 011 |
+| Hold buffers | fewest that hold needs | 3,186 (1,562 scan shift, 1,624 functional), 3.1% of placed cells | `make hold-buffers`, run 011 |
+| ECO stage | bounded, ends in minutes | 1 threshold-voltage swap, 0 cells added, 0 nets rerouted | ECO stage, run 011 |
+| RTL against the netlist | equal | 7 of 7 items pass | sign-off rtl, run 011 |
+| Netlist against the layout | equal | 6 of 6 items pass | sign-off equiv, run 011 |
+| Power grid on M8 and M9 | straps on M8 and M9 only | M9 straps 1.6 um every 6 um; 49 M8 straps 0.24 um, every 12.42 um a net, joined to M9 at 191 VDD and 204 VSS stacks | floorplan log and sign-off grid (7 of 7), run 011 |
+| SRAM supplies, LVS, routing | pass | pass | sign-off macros, lvs, routing, run 011 |
+| Static IR drop | at most 3% | 1.60% on VSS (11.2 mV), 1.20% on VDD (8.42 mV), as in run 008 without M8 straps | sign-off ir, run 011 |
+| Power, sustained workload | reported | 68.9 mW (31.4 mW in the SRAMs) | sign-off power, run 011 |
+| DRC | no marker beyond the stock rules | 0 beyond them (34,268 in 17 stock rules, 478 of them M8.S.8 beside the M8 straps; 89 of 442 windows) | sign-off drc, run 011 |
+| SLVT share of cells, routed | at most 28% | 0.6% of 102,932 | `make check-latency`, run 011 |
+| Fixed latencies | gather 4 cycles, broadcast 2 | every hop present, no stage skipped | `make check-latency`, run 011 |
+| Scan chains shift | every chain | 8 of 8 chains (2,335, 6 x 2,334, 161) | `make scan-sim` on the final database, run 011 |
+| Per-lane gather and broadcast | table | gather 70.5 to 161.7 um, slack 368.0 to 411.2 ps; broadcast 52.4 to 85.4 um, slack 605.0 to 654.1 ps | `make lane-table`, run 011 (specification, section 8.5) |
+| Control outputs known after reset | none unknown | 8 passed | `make reset-sim`, run 011 |
+| LEF view | free notch, `obs_` pins on its edges | 3 of 3 items | `make check-lef`, run 011 |
+| Timing models against the block | earliest and latest arrival within 3 ps | no miss: 76 rows pass (worst -2.4 ps, earliest arrival of `trk_data[80]` at SS and 16 fF), 48 transition rows listed, 8 untimed | `make check-views`, run 011 |
+| Committed views equal a fresh build | equal | 5 of 5 in run 011, against the committed views of run 009, which the build gave byte for byte | sign-off rebuilt, run 011 |
 
 ## Release 1.0
 
@@ -100,10 +103,10 @@ input's content had changed, and the views, the whole sign-off run and the
 own scripts ended `SIGNOFF PASS tvu: 28 passed` with every own script
 passing and `runs/signoff.csv` unchanged (48 minutes, exit 0).
 
-## Release 1.1 (in preparation)
+## Release 1.1
 
-Release 1.1 changes the following from 1.0. The RTL and the outline are
-those of 1.0.
+Release 1.1 is commit 6515608. It changes the following from 1.0. The RTL
+and the outline are those of 1.0.
 
 | Change | Where |
 |---|---|
@@ -112,11 +115,17 @@ those of 1.0.
 | Block-level proofs for the three surviving mutants (one proved, two undecided) | `scripts/prove_mutants.sh`, `tests/cases/mutants/`, `runs/010_mutant_proofs.rst` |
 | Lane table written into `build/` and copied by its own target | `make lane-table`, `make lane-table-commit` |
 
-The views of run 009 (LEF, late and early models at SS and FF) are
-committed in `views/`. The release run, `make signoff` in one call from a
-clean checkout of the release commit with an empty build folder and then
-`signoff run signoff/tvu.toml --release` on its build, has not been made.
-Until it has, release 1.0 is the signed-off release.
+What was signed off: the GDS and final database of run 011, `make
+signoff` in one call from a clean clone of 6515608 with an empty build
+folder (188 minutes on 8 threads, exit 0, every own script passing, the
+checkout unchanged), judged by `signoff run signoff/tvu.toml -j 10
+--release` on that build (39 minutes): SIGNOFF PASS, 29 checks passed,
+`rebuilt` 5 of 5 and `record` 17 of 17 among them. The five views of the
+build equal the committed ones of run 009 byte for byte. Against release
+1.0 (run 008), setup, hold, the electrical checks, routing, cells, hold
+buffers, IR drop and power agree within 0.2 ps or exactly
+(`runs/011_release_1_1.rst`). Later commits change the mutant proofs
+(run 012, which proves nothing new) and documents only.
 
 ## Status
 
@@ -124,7 +133,7 @@ Closed:
 - The specification, the interface specification, the review record, the
   reference model and its cases, the frozen RTL with unit benches and the
   self-checking top-level testbench; coverage runs in CI.
-- Closure (run 008, again in run 009): setup and hold at every corner and in both modes,
+- Closure (run 008, again in runs 009 and 011): setup and hold at every corner and in both modes,
   slew, the RTL comparison, equivalence of netlist and layout, LVS, DRC,
   routing, grid, IR drop and every own script pass. The hold miss of run 007
   at a bank input was caused by the banks' long clock wires, and the flow's
@@ -135,8 +144,8 @@ Closed:
   when it moves.
 - Hand-off views: LEF, late and early timing models committed and held to
   a fresh build, the models checked against the block on the earliest and
-  latest arrival with no miss (run 009), and the integration notes.
-- Power grid on M8 and M9 (run 009): 49 M8 straps across the M9 straps,
+  latest arrival with no miss (runs 009 and 011), and the integration notes.
+- Power grid on M8 and M9 (runs 009 and 011): 49 M8 straps across the M9 straps,
   joined at every same-net crossing through the rails' stacks. The drop is
   that of run 008, since every M9 strap is taken as an ideal supply.
 
@@ -149,11 +158,12 @@ Open:
   mutant that shares every register outside the mutant's cone, proved in
   83 s). The reset write of the solver's second history word (24) and the
   solver's segment-B wait flag on a regrid (98) are neither killed nor
-  proved: the proof ends undecided for both.
-- The release run of 1.1 has not been made.
+  proved: the proof ends undecided for both, also with the test inputs
+  held at their function values (run 012), which showed the trace of
+  mutant 24 in run 010 to be spurious.
 - The M8 straps pass within 0.13 um of the other net's stack pads, so the
   deck's M8.S.8 rule (1 um beside an edge of 1 um or more) marks them: 478
-  markers in run 009, in a rule that sign-off counts as one that stock
+  markers in runs 009 and 011, in a rule that sign-off counts as one that stock
   blocks break too.
 - Soft placement regions stay off (GPL-0302). Lane 3 and lane 5 lie away
   from one of their banks and the solver fills the east arm (specification,
@@ -212,7 +222,7 @@ a fresh build (`[[rebuilt]]`). The models are written without the OCV
 derates, which the chip applies. `make check-views` reads the late and
 early models as a chip's timer does and compares setup, hold and the
 latest and earliest arrival with the block's own port timing at 4 and
-16 fF: on run 009 no row misses. `make check-views-fault` must fail on
+16 fF: on runs 009 and 011 no row misses. `make check-views-fault` must fail on
 models with a moved setup arc, a missing hold arc, and a latest and an
 earliest arrival that are too late, and did on run 009. The integration
 notes (`doc/integration.rst`) give the outline, pins, supplies, clocks,
@@ -241,8 +251,8 @@ cores beside a sign-off run (20 minutes alone on commit 4e2a21a).
 call a stage), runs the ECO stage on the routed database, writes the
 hand-off views, runs the whole `signoff run
 signoff/tvu.toml --record` and then the project's own scripts on the final
-layout. Run 009 took 181 minutes on 8 threads, 91 of them in detailed
-routing and 45 in the sign-off run (run 008: 156, 77 and 38). A stage is redone when the content of
+layout. Run 011 took 188 minutes on 8 threads, 89 of them in detailed
+routing and 41 in the sign-off run (run 008: 156, 77 and 38). A stage is redone when the content of
 its inputs changes, not their dates.
 
 | Target | What it does |
