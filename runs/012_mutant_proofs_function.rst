@@ -91,7 +91,16 @@ No.   Patch                                   Run 010                           
 ====  ======================================  ==================================  ==================================
 
 With a PDR limit of 600 s, from a scratch folder, mutant 24 reached frame
-167 and mutant 98 frame 29, both undecided.
+167 and mutant 98 frame 29, both undecided. With a limit of 5400 s
+(``PROVE_SECONDS=5400``, one mutant a core, commit 4eba576), mutant 24
+reached frame 273 and mutant 98 stayed at frame 29, both undecided:
+
+.. code-block:: text
+
+   solver_history_reset_address: Reached timeout (5400 seconds) in frame 273.
+   prove_mutants: solver_history_reset_address UNDECIDED
+   solver_b_wait_regrid: Reached timeout (5400 seconds) in frame 29.
+   prove_mutants: solver_b_wait_regrid UNDECIDED
 
 3. Not checked
 ==============
