@@ -141,20 +141,114 @@ $(FINAL)/6_final.gds: $(call content,eco-gds,$(FINAL)/6_1_fill.odb $(FINAL_SCRIP
 	$(LAYOUT_ECO) do-6_report do-gds
 
 # ---------------------------------------------------------------------------
+# Release 1.2: the SEGMENTS change as an ECO on the routed base
+# ---------------------------------------------------------------------------
+
+# The patched RTL is synthesized from build/eco with the base's settings,
+# and modules whose source is unchanged keep the base's netlist
+# (flow/eco_netlist.py). The cones of the
+# registers whose inputs changed are placed and routed into the base's
+# final database, and the threshold-voltage stage of the base (flow/eco.tcl)
+# then repairs what the whole block misses after extraction.
+PATCH_VARIANT   := $(VARIANT)-segments
+PATCHED         := $(WORK)/results/asap7/tvu/$(PATCH_VARIANT)
+RELEASE_VARIANT := $(PATCH_VARIANT)-eco
+RELEASE         := $(WORK)/results/asap7/tvu/$(RELEASE_VARIANT)
+
+LAYOUT_PATCH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/layout.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(PATCH_VARIANT) NUM_CORES=8 \
+	DONT_USE_CELLS='$(DONT_USE)'
+LAYOUT_RELEASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/layout.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(RELEASE_VARIANT) NUM_CORES=8 \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+# Liberty of the cells at SS, for the cone comparison
+CELL_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_*.lib*) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x34.lib
+
+.PHONY: eco-synth eco-cones eco-patch eco-route eco-extract eco-repair eco-final eco-frozen-list
+
+# The frozen check's exceptions in signoff/tvu_eco.toml, from the patch
+eco-frozen-list:
+	python3 flow/eco_frozen_list.py $(PATCHED)/eco_cones.txt $(PATCHED)/6_0_patch.removed
+
+eco-synth: $(PATCHED)/1_2_yosys.v
+
+$(PATCHED)/1_2_yosys.v: $(call content,eco-synth,$(RTL) $(ECO_PATCHES) design.json flow/config.mk flow/synth.tcl)
+	$(MAKE) --no-print-directory eco-sources
+	cd $(ECO_SRC) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) FLOW_VARIANT=$(PATCH_VARIANT) NUM_CORES=8 \
+		DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
+	mv $(PATCHED)/1_2_yosys.v $(PATCHED)/1_2_yosys_fresh.v
+	python3 flow/eco_netlist.py $(RESULTS)/1_2_yosys.v $(PATCHED)/1_2_yosys_fresh.v $@ rtl $(ECO_SRC)/rtl
+
+# Both netlists flattened, and the cones of the changed register inputs
+eco-cones: $(PATCHED)/eco_cones.txt
+
+$(PATCHED)/eco_cones.txt: $(call content,eco-cones,$(RESULTS)/1_2_yosys.v $(PATCHED)/1_2_yosys.v flow/eco_cones.py) | $(PATCHED)/1_2_yosys.v
+	for netlist in $(RESULTS)/1_2_yosys.v $(PATCHED)/1_2_yosys.v; do \
+		yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -lib $(lib);) read_verilog $$netlist; \
+			hierarchy -top tvu; setattr -mod -unset keep_hierarchy *; flatten -separator / -noscopeinfo; \
+			write_json $${netlist%.v}_flat.json" || exit 1; \
+	done
+	python3 flow/eco_cones.py $(RESULTS)/1_2_yosys_flat.json $(PATCHED)/1_2_yosys_flat.json $@ $(CELL_LIBS) \
+		| tee $(PATCHED)/eco_cones.log
+	rm -f $(RESULTS)/1_2_yosys_flat.json $(PATCHED)/1_2_yosys_flat.json
+
+eco-patch: $(PATCHED)/6_0_patch.odb
+
+$(PATCHED)/6_0_patch.odb: $(call content,eco-patch,$(FINAL)/6_final.odb $(PATCHED)/eco_cones.txt flow/eco_patch.tcl flow/layout.mk) | $(PATCHED)/eco_cones.txt
+	$(LAYOUT_PATCH) run RUN_SCRIPT=flow/eco_patch.tcl ECO_BASE=$(FINAL) ECO_PATCH=$(PATCHED)/eco_cones.txt \
+		RUN_LOG_NAME_STEM=6_0_patch
+	test -s $@
+
+eco-route: $(PATCHED)/6_1_fill.odb
+
+$(PATCHED)/6_1_fill.odb: $(call content,eco-route,$(PATCHED)/6_0_patch.odb flow/eco_route.tcl flow/layout.mk) | $(PATCHED)/6_0_patch.odb
+	$(LAYOUT_PATCH) run RUN_SCRIPT=flow/eco_route.tcl ECO_ROUTE_DB=$(PATCHED)/6_0_patch.odb \
+		ECO_CHANGES=$(PATCHED)/6_0_patch.changes RUN_LOG_NAME_STEM=6_1_route
+	test -s $@
+
+# Extraction and the final database of the patch, for the repair stage
+eco-extract: $(PATCHED)/6_final.odb
+
+$(PATCHED)/6_final.odb: $(call content,eco-extract,$(PATCHED)/6_1_fill.odb $(FINAL_SCRIPTS)) | $(PATCHED)/6_1_fill.odb
+	cp $(PATCHED)/6_1_fill.sdc $(PATCHED)/6_final.sdc
+	$(LAYOUT_PATCH) do-6_report
+
+# The whole block timed again with extracted parasitics: swaps first,
+# buffers next
+eco-repair: $(RELEASE)/6_1_fill.odb
+
+$(RELEASE)/6_1_fill.odb: $(call content,eco-repair,$(PATCHED)/6_final.odb $(PATCHED)/6_final.spef flow/eco.tcl flow/layout.mk) | $(PATCHED)/6_final.odb
+	$(LAYOUT_RELEASE) run RUN_SCRIPT=flow/eco.tcl ECO_SOURCE=$(PATCHED) RUN_LOG_NAME_STEM=6_0_eco
+	test -s $@
+
+eco-final: $(RELEASE)/6_final.gds
+
+$(RELEASE)/6_final.gds: $(call content,eco-final,$(RELEASE)/6_1_fill.odb $(FINAL_SCRIPTS)) | $(RELEASE)/6_1_fill.odb
+	cp $(RELEASE)/6_1_fill.sdc $(RELEASE)/6_final.sdc
+	$(LAYOUT_RELEASE) do-6_report do-gds
+
+# ---------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC
 # ---------------------------------------------------------------------------
 
 VIEWS := build/views
+
+# Views, pictures and the project's own checks read release 1.2's final
+# database. HANDOFF=$(FINAL) points them at release 1.1's.
+HANDOFF ?= $(RELEASE)
 
 .PHONY: views check-lef
 
 # Each corner's timing models are written in sessions of their own, the
 # latest arrival first and then the earliest in a copy of it.
 views:
-	test -f $(FINAL)/6_final.gds
+	test -f $(HANDOFF)/6_final.gds
 	mkdir -p $(VIEWS)
 	for corner in SS FF; do \
-		VIEW_DB=$(FINAL)/6_final.odb VIEW_SPEF=$(FINAL)/6_final.spef VIEW_CORNER=$$corner \
+		VIEW_DB=$(HANDOFF)/6_final.odb VIEW_SPEF=$(HANDOFF)/6_final.spef VIEW_CORNER=$$corner \
 		VIEW_OUT=$(VIEWS) openroad -no_init -no_splash -exit scripts/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
 		|| { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
 	done
@@ -164,14 +258,14 @@ views:
 		grep -q 'comment : "Generated by make views' $(VIEWS)/tvu_$$corner.lib || exit 1; \
 	done
 	for corner in SS FF; do \
-		VIEW_DB=$(FINAL)/6_final.odb VIEW_SPEF=$(FINAL)/6_final.spef VIEW_CORNER=$$corner \
+		VIEW_DB=$(HANDOFF)/6_final.odb VIEW_SPEF=$(HANDOFF)/6_final.spef VIEW_CORNER=$$corner \
 		VIEW_OUT=$(VIEWS) openroad -no_init -no_splash -exit scripts/early_model.tcl > $(VIEWS)/early_model_$$corner.log 2>&1 \
 		|| { tail -20 $(VIEWS)/early_model_$$corner.log; exit 1; }; \
 		grep -q 'comment : "Generated by make views' $(VIEWS)/tvu_$${corner}_early.lib || exit 1; \
 	done
-	python3 scripts/shape_lef.py $(VIEWS)/tvu_abstract.lef $(FINAL)/6_final.def $(VIEWS)/tvu.lef
-	cp $(FINAL)/6_final.gds $(VIEWS)/tvu.gds
-	cp $(FINAL)/6_final.spef $(VIEWS)/tvu.spef
+	python3 scripts/shape_lef.py $(VIEWS)/tvu_abstract.lef $(HANDOFF)/6_final.def $(VIEWS)/tvu.lef
+	cp $(HANDOFF)/6_final.gds $(VIEWS)/tvu.gds
+	cp $(HANDOFF)/6_final.spef $(VIEWS)/tvu.spef
 	ls -l $(VIEWS)
 
 check-lef:
@@ -187,8 +281,8 @@ views-commit:
 # The Liberty models, read as a chip's timer reads them, against the
 # block's own port timing, one corner a session, at 4 and 16 fF on the
 # outputs.
-VIEW_CHECK_DB   ?= $(FINAL)/6_final.odb
-VIEW_CHECK_SPEF ?= $(FINAL)/6_final.spef
+VIEW_CHECK_DB   ?= $(HANDOFF)/6_final.odb
+VIEW_CHECK_SPEF ?= $(HANDOFF)/6_final.spef
 
 .PHONY: check-views check-views-fault
 
@@ -226,6 +320,9 @@ check-views-fault:
 check-floorplan:
 	FLOORPLAN_DB=$(RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+check-floorplan-final:
+	FLOORPLAN_DB=$(HANDOFF)/6_final.odb FLOORPLAN_ROUTED=1 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
 clean-flow:
 	rm -rf $(WORK)
 
@@ -255,7 +352,56 @@ function:
 early: place
 	signoff run signoff/tvu.toml --early $(RESULTS)/3_3_place_gp.odb -j 8 --out $(SIGNOFF_OUT)/early
 
-ci: model cases-current unit reset-sim function early check-floorplan check-latency scan-sim
+# The base's and release 1.2's function checks side by side
+.PHONY: functions
+functions: eco-sources
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	signoff run signoff/tvu.toml --only lock,design,bench,coverage,mutants -j 7 --out $(SIGNOFF_OUT)/function \
+		> $(SIGNOFF_OUT)/function.log 2>&1 & base=$$!; \
+	signoff run signoff/tvu_eco.toml --only lock,design,bench,coverage,mutants -j 7 --out $(SIGNOFF_OUT)/eco-function \
+		> $(SIGNOFF_OUT)/eco-function.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_OUT)/function.log $(SIGNOFF_OUT)/eco-function.log; \
+	exit $$status
+
+ci: model cases-current unit reset-sim eco-model eco-unit eco-reset-sim functions early check-floorplan check-latency scan-sim
+
+# ---------------------------------------------------------------------------
+# Release 1.2 sources: the base's RTL, benches and model with eco/ applied
+# ---------------------------------------------------------------------------
+
+# The base's files stay as they are, so that its routed database rebuilds
+# from them. The patched copies live in the build folder, and eco/design.json
+# names them.
+ECO_SRC     := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources eco-model eco-unit eco-reset-sim eco-function
+
+# The copy also holds the base's design file and a link to the flow, so
+# that the scripts and the synthesis run inside it as they do at the root.
+eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests scripts design.json $(ECO_SRC)/
+	ln -s $(CURDIR)/flow $(ECO_SRC)/flow
+	for patch in $(ECO_PATCHES); do \
+		patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+
+eco-model: eco-sources
+	cd $(ECO_SRC) && python3 model/test_model.py
+
+eco-unit: eco-sources
+	bash $(ECO_SRC)/scripts/unit.sh
+
+eco-reset-sim: eco-sources
+	bash $(ECO_SRC)/scripts/reset_sim.sh
+
+eco-function: eco-sources
+	signoff run signoff/tvu_eco.toml --only lock,design,bench,coverage,mutants -j 7 --out $(SIGNOFF_OUT)/eco-function
 
 # ---------------------------------------------------------------------------
 # Reset and scan simulations
@@ -287,10 +433,10 @@ check-latency:
 # source.
 RUN_NAME ?= the final database
 lane-table:
-	openroad -python -no_splash scripts/lane_lengths.py $(FINAL)/6_final.odb build/lane_lengths.txt
-	ROUTED_DB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef LENGTHS=build/lane_lengths.txt \
+	openroad -python -no_splash scripts/lane_lengths.py $(HANDOFF)/6_final.odb build/lane_lengths.txt
+	ROUTED_DB=$(HANDOFF)/6_final.odb SPEF=$(HANDOFF)/6_final.spef LENGTHS=build/lane_lengths.txt \
 		TABLE=build/lane_table.txt openroad -no_init -no_splash -exit scripts/lane_table.tcl
-	NETLIST_DB=$(FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/check_latency.tcl > build/lane_latency.log
+	NETLIST_DB=$(HANDOFF)/6_final.odb openroad -no_init -no_splash -exit scripts/check_latency.tcl > build/lane_latency.log
 	python3 scripts/lane_table_rst.py build/lane_table.txt build/lane_latency.log "$(RUN_NAME)" build/lane_table.rst
 
 .PHONY: lane-table-commit
@@ -308,22 +454,25 @@ lane-table-commit:
 # One make call a stage, so that each stage sees the digests of what the
 # stage before it built.
 signoff:
-	for stage in synth floorplan place resize cts grt route final gds eco eco-gds views; do \
+	for stage in synth floorplan place resize cts grt route final gds eco eco-gds \
+			eco-synth eco-cones eco-patch eco-route eco-extract eco-repair eco-final views; do \
 		$(MAKE) --no-print-directory $$stage || exit 1; \
 	done
 	status=0; \
-	signoff run signoff/tvu.toml -j 8 --record || status=1; \
+	signoff run signoff/tvu_eco.toml -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # The project's checks of what sign-off does not judge, on the final layout.
+# The floorplan check runs on the base's placed database, where it judges
+# the utilization, and on the final one.
 own-checks:
 	status=0; \
-	for target in check-floorplan reset-sim check-lef check-views lane-table; do \
+	for target in check-floorplan check-floorplan-final eco-reset-sim check-lef check-views lane-table hold-buffers; do \
 		$(MAKE) --no-print-directory $$target || { echo "own-checks: $$target failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory check-latency NETLIST_DB=$(FINAL)/6_final.odb || { echo "own-checks: check-latency failed"; status=1; }; \
-	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL)/6_final.odb || { echo "own-checks: scan-sim failed"; status=1; }; \
+	$(MAKE) --no-print-directory check-latency NETLIST_DB=$(HANDOFF)/6_final.odb || { echo "own-checks: check-latency failed"; status=1; }; \
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(HANDOFF)/6_final.odb || { echo "own-checks: scan-sim failed"; status=1; }; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -333,13 +482,13 @@ own-checks:
 .PHONY: picture placement-picture grid-picture
 
 picture:
-	$${PYTHON_EXE:-python3} scripts/picture.py $(FINAL)/6_final.gds doc/images/routed.png
+	$${PYTHON_EXE:-python3} scripts/picture.py $(HANDOFF)/6_final.gds doc/images/routed.png
 
 # The supply straps on M8 and M9, the whole die and a box at the west edge
 GRID_DETAIL ?= 0 40 30 60
 
 grid-picture:
-	$${PYTHON_EXE:-python3} scripts/grid_picture.py $(FINAL)/6_final.gds \
+	$${PYTHON_EXE:-python3} scripts/grid_picture.py $(HANDOFF)/6_final.gds \
 		doc/images/grid.png doc/images/grid_detail.png $(GRID_DETAIL)
 
 placement-picture:
@@ -352,7 +501,7 @@ placement-picture:
 .PHONY: hold-buffers
 
 hold-buffers:
-	for database in $(RESULTS)/4_cts.odb $(FINAL)/6_final.odb; do \
+	for database in $(RESULTS)/4_cts.odb $(HANDOFF)/6_final.odb; do \
 		echo "$$database"; \
 		HOLD_DB=$$database openroad -no_init -no_splash -exit scripts/hold_buffers.tcl | grep '^hold_buffers' || exit 1; \
 	done
@@ -394,7 +543,7 @@ INSERTION_OUT ?= build/insertion
 clock-insertion:
 	mkdir -p $(INSERTION_OUT)
 	for corner in SS FF; do \
-		INSERTION_DB=$(FINAL)/6_final.odb INSERTION_SPEF=$(FINAL)/6_final.spef INSERTION_CORNER=$$corner \
+		INSERTION_DB=$(HANDOFF)/6_final.odb INSERTION_SPEF=$(HANDOFF)/6_final.spef INSERTION_CORNER=$$corner \
 		INSERTION_VIEWS=$(VIEWS) INSERTION_OUT=$(INSERTION_OUT) \
 		openroad -no_init -no_splash -exit scripts/clock_insertion.tcl > $(INSERTION_OUT)/clock_insertion_$$corner.log 2>&1 \
 		|| { tail -20 $(INSERTION_OUT)/clock_insertion_$$corner.log; exit 1; }; \
@@ -408,4 +557,4 @@ clock-insertion:
 .PHONY: lef-figures
 
 lef-figures:
-	python3 scripts/lef_figures.py $(VIEWS)/tvu.lef $(FINAL)/6_final.def
+	python3 scripts/lef_figures.py $(VIEWS)/tvu.lef $(HANDOFF)/6_final.def

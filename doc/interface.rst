@@ -280,7 +280,8 @@ ignored. The map is given in the following table.
 ======== ============== ====== ============ ==========================================
 Address  Name           Access Reset        Fields
 ======== ============== ====== ============ ==========================================
-0x000    ``ID``         RO     0x54560601   [31:16] 0x5456, [15:8] ``LANES``, [7:0] 1
+0x000    ``ID``         RO     0x54560602   [31:16] 0x5456, [15:8] ``LANES``,
+                                            [7:0] revision, 2
 0x004    ``THRESH``     RW     0x00000148   [15:0] residual threshold, unsigned Q0.16
 0x008    ``MIN_DEPTH``  RW     0x00000100   [15:0] minimum depth, unsigned Q4.12
 0x00C    ``SPLIT``      RW     0x00000002   [2:0] split run length, 0 never splits
@@ -290,11 +291,46 @@ Address  Name           Access Reset        Fields
                                             [23:16] poses dropped
 0x014    ``COUNTS``     RO     0x00000000   [15:0] windows finished,
                                             [31:16] records produced
+0x018    ``SEGMENTS``   RO     0x00000000   [15:0] tracks split,
+                                            [31:16] segments dropped
 ======== ============== ====== ============ ==========================================
 
 Unused bits read as zero, and writes to them are ignored. The core counters
-wrap. ``STATUS`` and ``COUNTS`` hold the core values carried by the latest
-handshake, so they lag the core by a few ``pclk`` cycles.
+wrap. ``STATUS``, ``COUNTS`` and ``SEGMENTS`` hold the core values carried by
+the latest handshake, so they lag the core by a few ``pclk`` cycles.
+
+Release 1.1 of the block has revision 1 in ``ID`` and no ``SEGMENTS``
+register, so a read of 0x018 there completes with ``apb_pslverr`` high.
+Release 1.2 adds the register as a change to the routed layout (block
+specification, section 11).
+
+6.1.1 Segment counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+The two fields of ``SEGMENTS`` count events of the track rules (block
+specification, section 4.2 and 4.3), each taken only for a track that is
+valid in the sequencer's stage of that rule.
+
+- A track is split when pass one finds at least one qualifying outlier run.
+  Tracks split counts one for each such track.
+- A segment is dropped in pass one when it holds one or two inliers before
+  the drop rule, which empties it. Segment B is empty, and is never counted,
+  when no run qualifies.
+- A segment is dropped in pass two when it leaves pass one with inliers and
+  keeps fewer than three members after the second gate, so that it gives no
+  record. This includes a segment whose every member fails the second gate.
+
+Both segments of a track can be dropped in the same pass, so segments
+dropped can rise by two for one track. For every valid track, the segments
+that hold at least one inlier after the first gate are the records produced
+plus the segments dropped. With ``SPLIT = 0`` no run qualifies, so tracks
+split stays at zero and every segment that is dropped is segment A.
+
+Both counters are cleared by ``rst_n`` and wrap at 16 bits. ``presetn``
+clears the APB side's copy only, so ``SEGMENTS`` reads zero after
+``presetn`` until the next handshake brings the core values, as ``STATUS``
+and ``COUNTS`` do. After ``rst_n`` alone, the first read that the handshake
+updates after the core reset gives the counts of the tracks since then.
 
 6.2 APB transfers
 -----------------

@@ -707,3 +707,85 @@ The design is signed off: run 008's layout passed the release run of
 sign-off (README, release 1.0). The items still open are listed in the
 README, with the run that measured each figure.
 
+
+11. Release 1.2: segment counters by ECO
+========================================
+
+11.1 Function
+-------------
+
+Release 1.2 adds the read-only register ``SEGMENTS`` at 0x018, with tracks
+split in bits [15:0] and segments dropped in bits [31:16], and sets the
+revision field of ``ID`` to 2 (interface specification, section 6.1). Both
+counters live in ``tvu_seq`` and count on the valid stage of the rule that
+they follow (section 4.2 and 4.3). A track is counted as split at the
+segment phase of stage 1 when at least one run qualifies. A segment is
+counted as dropped at that phase when it holds one or two inliers, and at
+the keep phase of stage 4 when it left stage 1 with inliers and keeps fewer
+than three members. Both segments of a track can be dropped at one phase,
+so the dropped count adds 0, 1 or 2 in a cycle. The two counters widen the
+core status word from 56 to 88 bits. The holding register of the handshake
+and the APB side's copy of the status widen with it, so a read of
+``SEGMENTS`` is one snapshot with ``STATUS`` and ``COUNTS``. No port, clock,
+bank, lane, pipeline stage or latency changes.
+
+11.2 Cost
+---------
+
+The change adds 96 flip-flops: the two 16-bit counters and 32 bits of the
+holding register in ``clk``, and 32 bits of the status copy in ``pclk``. The
+APB read multiplexer gains one word. The new logic is counted from the
+patch in section 11.4.
+
+11.3 Sources
+------------
+
+The RTL, testbench, unit benches and model of release 1.1 stay as they
+are, so that ``make`` rebuilds the routed database of release 1.1 from the
+committed files. The change is held as patches in ``eco/``, which
+``make eco-sources`` applies to copies in ``build/eco``. The design file
+``eco/design.json`` names the patched copies, and the sign-off
+configuration ``signoff/tvu_eco.toml`` reads it.
+
+11.4 Implementation
+-------------------
+
+The ECO runs as the stages in the following table. Each stage saves its
+database, and each is redone only when its inputs change.
+
+============== ================================================================
+Stage          Work
+============== ================================================================
+eco-synth      synthesis of the patched RTL with the base's settings; modules
+               whose source is unchanged keep the base's netlist
+eco-cones      both netlists flattened; register inputs that differ in
+               structure are simulated on the same random patterns, and those
+               that differ in function, with the new flip-flops, give the
+               cones to copy
+eco-patch      cones copied into release 1.1's final database, gates without
+               loads removed, new cells placed near their connections with
+               every base cell locked, new flip-flops put on clock leaves and
+               into scan chains
+eco-route      incremental global and detailed routing of the changed nets
+eco-extract    extraction and the final database of the patch
+eco-repair     the whole block timed at every corner with the extracted
+               parasitics, and every miss repaired, threshold-voltage swaps
+               first and buffers next (the stage of the base)
+eco-final      extraction, final database and GDS of release 1.2
+============== ================================================================
+
+A synthesis run maps a module differently when other modules of the same
+run change, because ABC's order follows Yosys's internal names. A fresh
+synthesis of the patched RTL therefore gives a solver and a reciprocal
+whose gates differ from the layout's although their source is untouched.
+Those modules keep the base's netlist, so that the sign-off comparison of
+the layout with the new netlist meets the same structure there.
+
+New ``clk`` flip-flops go on leaf buffers of the ``clk`` tree that already
+clock ``tvu_seq`` or ``tvu_cfg_sync`` and have no clock gate above them,
+at most six new sinks a leaf. A gated lane leaf is never used, because it
+runs only while its lane takes a point. New ``pclk`` flip-flops go on
+``pclk`` leaves of ``tvu_apb`` and ``tvu_cfg_sync`` in the same way. Each
+new flip-flop enters the scan chain just ahead of the nearest scan flop on
+its own leaf, so that its shift step sees no skew, and never ahead of the
+second stage of a synchronizer.

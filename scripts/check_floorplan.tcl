@@ -127,7 +127,7 @@ foreach inst [$block getInsts] {
         set macros [expr {$macros + $area}]
         continue
     }
-    if {[string match TAPCELL* [$master getName]]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     set cells [expr {$cells + $area}]
     if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} continue
     if {[regexp {^SDFHx([0-9])_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive flavour]} {
@@ -140,9 +140,16 @@ set floorplan_share [expr {100 * ($synthesized + $macros) / $core_l}]
 set placed_share [expr {100 * ($cells + $macros) / $core_l}]
 # Dead-logic removal and unbuffering at the floorplan take about a point
 # off the figure that sized the L.
-item utilization [expr {abs($floorplan_share - 47.0) <= 2.0}] \
-    [format "%.1f%% at the floorplan, %.1f%% as placed, over an L of %.1f um2" \
-        $floorplan_share $placed_share $core_l]
+# A routed database also holds the tree and the repair buffers, so the
+# figure is printed there and judged only on the placed database.
+if {[info exists ::env(FLOORPLAN_ROUTED)] && $::env(FLOORPLAN_ROUTED)} {
+    puts [format "NOTE  %-22s not judged on a routed database: %.1f%% without taps and fill, %.1f%% as placed" \
+        utilization $floorplan_share $placed_share]
+} else {
+    item utilization [expr {abs($floorplan_share - 47.0) <= 2.0}] \
+        [format "%.1f%% at the floorplan, %.1f%% as placed, over an L of %.1f um2" \
+            $floorplan_share $placed_share $core_l]
+}
 
 # ---------------------------------------------------------------------------
 # Keep-outs

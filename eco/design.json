@@ -1,0 +1,57 @@
+{
+  "top": "tvu",
+  "files": [
+    "build/eco/rtl/tvu_sync.v",
+    "build/eco/rtl/tvu_reset_sync.v",
+    "build/eco/rtl/tvu_clock_gate.v",
+    "build/eco/rtl/tvu_sram.v",
+    "build/eco/rtl/tvu_bank.v",
+    "build/eco/rtl/tvu_mul18.v",
+    "build/eco/rtl/tvu_lane.v",
+    "build/eco/rtl/tvu_tree.v",
+    "build/eco/rtl/tvu_recip.v",
+    "build/eco/rtl/tvu_solver.v",
+    "build/eco/rtl/tvu_seq.v",
+    "build/eco/rtl/tvu_out.v",
+    "build/eco/rtl/tvu_obs_in.v",
+    "build/eco/rtl/tvu_pose_in.v",
+    "build/eco/rtl/tvu_apb.v",
+    "build/eco/rtl/tvu_cfg_sync.v",
+    "build/eco/rtl/tvu.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tvu_tb",
+    "files": ["build/eco/tb/tvu_tb.sv"],
+    "inc": [],
+    "data": ["build/eco/tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +timing",
+      "+test=splits +timing",
+      "+test=cases +cases=limits,tags +timing",
+      "+test=backpressure +case=splits3 +seed=2",
+      "+test=core_reset +case=small +second_case=splits1 +seed=3",
+      "+test=apb_reset +case=splits3 +seed=4",
+      "+test=resets +case=small +seed=5",
+      "+test=registers +seed=6",
+      "+test=random +case=small +seed=7",
+      "+test=random +case=tags +seed=8",
+      "+test=random +case=reuse +seed=9",
+      "+test=pose_reset +case=pose_reset +seed=10"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco/model/tvu_model.py",
+  "macros": ["fakeram7_256x34"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/tvu_func.sdc"]},
+  "goal": {"figure": "bench_track_interval_cycles", "claimed": 72},
+  "lineage": {"kind": "own", "documents": []}
+}
