@@ -38,7 +38,7 @@ content = $(shell mkdir -p $(STAMPS); f=$(STAMPS)/$(1); \
 	d=$$(cat $(2) 2>/dev/null | sha1sum | cut -c1-40); \
 	[ "$$(cat $$f 2>/dev/null)" = "$$d" ] || echo "$$d" > $$f; echo $$f)
 
-.PHONY: synth floorplan place resize cts grt route final gds check-floorplan clean-flow
+.PHONY: synth floorplan place resize cts grt route final gds check-floorplan check-floorplan-final clean-flow
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -201,6 +201,7 @@ $(PATCHED)/6_0_patch.odb: $(call content,eco-patch,$(FINAL)/6_final.odb $(PATCHE
 	$(LAYOUT_PATCH) run RUN_SCRIPT=flow/eco_patch.tcl ECO_BASE=$(FINAL) ECO_PATCH=$(PATCHED)/eco_cones.txt \
 		RUN_LOG_NAME_STEM=6_0_patch
 	test -s $@
+	cp $(FINAL)/6_final.sdc $(PATCHED)/6_0_patch.sdc
 
 eco-route: $(PATCHED)/6_1_fill.odb
 
@@ -366,7 +367,7 @@ functions: eco-sources
 	cat $(SIGNOFF_OUT)/function.log $(SIGNOFF_OUT)/eco-function.log; \
 	exit $$status
 
-ci: model cases-current unit reset-sim eco-model eco-unit eco-reset-sim functions early check-floorplan check-latency scan-sim
+ci: model cases-current unit reset-sim eco-cases-current eco-model eco-unit eco-reset-sim functions early check-floorplan check-latency scan-sim
 
 # ---------------------------------------------------------------------------
 # Release 1.2 sources: the base's RTL, benches and model with eco/ applied
@@ -378,7 +379,7 @@ ci: model cases-current unit reset-sim eco-model eco-unit eco-reset-sim function
 ECO_SRC     := build/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-.PHONY: eco-sources eco-model eco-unit eco-reset-sim eco-function
+.PHONY: eco-sources eco-cases-current eco-model eco-unit eco-reset-sim eco-function
 
 # The copy also holds the base's design file and a link to the flow, so
 # that the scripts and the synthesis run inside it as they do at the root.
@@ -390,6 +391,15 @@ eco-sources:
 	for patch in $(ECO_PATCHES); do \
 		patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
 	done
+
+# Release 1.2's committed cases must be what its patched generator writes,
+# and the base's cases must stay as they are.
+eco-cases-current: eco-sources
+	cp $(ECO_SRC)/model/cases.txt $(ECO_SRC)/cases.patched.txt
+	rm -rf $(ECO_SRC)/tests/cases/segments_*
+	cd $(ECO_SRC) && python3 model/gen_cases.py > /dev/null
+	diff -r tests/cases $(ECO_SRC)/tests/cases
+	diff $(ECO_SRC)/cases.patched.txt $(ECO_SRC)/model/cases.txt
 
 eco-model: eco-sources
 	cd $(ECO_SRC) && python3 model/test_model.py
@@ -479,7 +489,7 @@ own-checks:
 # Layout and placement pictures (generated, committed)
 # ---------------------------------------------------------------------------
 
-.PHONY: picture placement-picture grid-picture
+.PHONY: picture placement-picture grid-picture eco-picture
 
 picture:
 	$${PYTHON_EXE:-python3} scripts/picture.py $(HANDOFF)/6_final.gds doc/images/routed.png
@@ -490,6 +500,11 @@ GRID_DETAIL ?= 0 40 30 60
 grid-picture:
 	$${PYTHON_EXE:-python3} scripts/grid_picture.py $(HANDOFF)/6_final.gds \
 		doc/images/grid.png doc/images/grid_detail.png $(GRID_DETAIL)
+
+# Cells added and removed by release 1.2, on release 1.1's layout
+eco-picture:
+	openroad -python -no_splash scripts/eco_picture.py $(FINAL)/6_final.odb \
+		$(RELEASE)/6_final.odb doc/images/eco.png
 
 placement-picture:
 	openroad -python -no_splash scripts/placement_picture.py $(RESULTS)/3_place.odb doc/images/placed.png

@@ -789,3 +789,29 @@ runs only while its lane takes a point. New ``pclk`` flip-flops go on
 new flip-flop enters the scan chain just ahead of the nearest scan flop on
 its own leaf, so that its shift step sees no skew, and never ahead of the
 second stage of a synchronizer.
+
+11.5 Sign-off and targets
+-------------------------
+
+Release 1.2 is signed off with the same limits as release 1.1, in its own
+configuration. Its ``[frozen]`` table names release 1.1's final database
+and keeps ports, pins, pin order, outline, placement, the clock tree and the
+M8, V8 and M9 layers of the grid. The new flip-flops are listed there as
+new sinks of the clock tree, and the gates that the patch removes as
+removed cells, each group with its reason. ``equiv`` compares the layout
+with the patched netlist and ``rtl`` with the patched RTL.
+
+The ECO has targets of its own, given in the following table. They are
+judged from the release run's reports, and every mission target of release
+1.1 stands as well.
+
+=================================== ===================================
+Figure                              Target
+=================================== ===================================
+cells added                         at most 1,200
+cells removed                       at most 200
+cells resized                       at most 300
+base cells moved                    0
+nets rerouted                       at most 3,000
+ECO stages, eco-synth to eco-final  at most 120 minutes on 8 threads
+=================================== ===================================

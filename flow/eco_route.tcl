@@ -266,16 +266,68 @@ puts "eco_route: [dict size $held] nets held as special wiring"
 # Detailed routing
 # ---------------------------------------------------------------------------
 
-# DRT-1231 names the first pin without an access point and stops. The nets
-# of that pin's cell are routed again too, held ones included, and the
-# router runs again, up to three times.
+# Nets to route again after a failed attempt. A held net goes back to the
+# router without its old wire.
+proc route_again {net} {
+    global held reroute
+    set name [$net getName]
+    if {[dict exists $reroute $name]} {
+        return 0
+    }
+    if {[dict exists $held $name]} {
+        release_net $net [dict get $held $name] 0
+        dict unset held $name
+    } elseif {[$net isSpecial]} {
+        return 0
+    } elseif {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    dict set reroute $name $net
+    return 1
+}
+
+proc report_violations {file} {
+    if {![file exists $file]} {
+        return {}
+    }
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    return [list [regexp -all {violation type:} $text] [lsort -unique [regexp -all -inline {net:(\S+)} $text]]]
+}
+
+# DRT-1231 names the first pin without an access point and stops, and the
+# nets of that pin's cell are routed again in the next attempt. Violations
+# left at the end of an attempt lie against held wiring as a rule, since the
+# router cannot move it, so the held nets that the report names are routed
+# again too. Three attempts at most.
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITER)] ? $::env(ECO_ROUTE_END_ITER) : 20}]
 for {set attempt 1} {1} {incr attempt} {
     set attempt_log $::env(LOG_DIR)/eco_route_attempt_$attempt.log
+    file delete $drc_report
     set failed [catch {
-        tee -file $attempt_log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+        tee -file $attempt_log [list detailed_route -output_drc $drc_report -droute_end_iter $end_iteration \
+                                    -drc_report_iter_step 1 -verbose 1]
     } message]
-    if {!$failed} break
+
+    if {!$failed} {
+        lassign [report_violations $drc_report] violations names
+        if {$violations == 0} break
+        set added 0
+        foreach {match name} $names {
+            set net [$block findNet [string map {\\ ""} $name]]
+            if {$net eq "NULL"} {
+                set net [$block findNet $name]
+            }
+            if {$net ne "NULL"} {
+                incr added [route_again $net]
+            }
+        }
+        if {$attempt >= 3 || $added == 0} break
+        puts "eco_route: attempt $attempt left $violations violations, $added held nets routed again"
+        continue
+    }
 
     set stream [open $attempt_log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
@@ -289,17 +341,9 @@ for {set attempt 1} {1} {incr attempt} {
         error "eco_route: detailed routing failed at $pin, a cell not found"
     }
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [dict exists $reroute [$net getName]]} continue
-        if {[dict exists $held [$net getName]]} {
-            release_net $net [dict get $held [$net getName]] 0
-            dict unset held [$net getName]
-        } elseif {[$net isSpecial]} {
-            continue
-        } elseif {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {[$iterm getNet] ne "NULL"} {
+            route_again [$iterm getNet]
         }
-        dict set reroute [$net getName] $net
     }
     puts "eco_route: attempt $attempt stopped at $pin, nets of [$inst getName] routed again"
 }
@@ -312,11 +356,9 @@ foreach name [dict keys $held] {
 # Checks
 # ---------------------------------------------------------------------------
 
-set violations 0
-if {[file exists $drc_report]} {
-    set stream [open $drc_report]
-    set violations [regexp -all {violation type:} [read $stream]]
-    close $stream
+set violations [lindex [report_violations $drc_report] 0]
+if {$violations eq ""} {
+    error "eco_route: no violation report from the router"
 }
 set length_after 0
 foreach net [dict values $reroute] {
