@@ -205,10 +205,42 @@ $(PATCHED)/6_0_patch.odb: $(call content,eco-patch,$(FINAL)/6_final.odb $(PATCHE
 
 eco-route: $(PATCHED)/6_1_fill.odb
 
+# Each attempt is a session of its own; one that leaves violations passes
+# its database and the nets to route again to the next (flow/eco_route.tcl).
 $(PATCHED)/6_1_fill.odb: $(call content,eco-route,$(PATCHED)/6_0_patch.odb flow/eco_route.tcl flow/layout.mk) | $(PATCHED)/6_0_patch.odb
-	$(LAYOUT_PATCH) run RUN_SCRIPT=flow/eco_route.tcl ECO_ROUTE_DB=$(PATCHED)/6_0_patch.odb \
-		ECO_CHANGES=$(PATCHED)/6_0_patch.changes RUN_LOG_NAME_STEM=6_1_route
+	rm -f $@ $(PATCHED)/6_1_retry_*
+	database=$(PATCHED)/6_0_patch.odb; changes=$(PATCHED)/6_0_patch.changes; \
+	for attempt in 1 2 3; do \
+		$(LAYOUT_PATCH) run RUN_SCRIPT=flow/eco_route.tcl ECO_ROUTE_DB=$$database ECO_CHANGES=$$changes \
+			ECO_ROUTE_ATTEMPT=$$attempt RUN_LOG_NAME_STEM=6_1_route_$$attempt; \
+		test -s $@ && break; \
+		test -s $(PATCHED)/6_1_retry_$$attempt.odb || exit 1; \
+		database=$(PATCHED)/6_1_retry_$$attempt.odb; changes=$(PATCHED)/6_1_retry_$$attempt.changes; \
+	done
 	test -s $@
+
+# Trial: a few buffers on long nets of the sequencer and the handshake,
+# routed by the same stage on release 1.1's final database. Not part of
+# make signoff; the record of its run is in runs/.
+TRIAL_VARIANT := $(VARIANT)-trial
+TRIAL         := $(WORK)/results/asap7/tvu/$(TRIAL_VARIANT)
+LAYOUT_TRIAL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/layout.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(TRIAL_VARIANT) NUM_CORES=8 \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: eco-trial
+eco-trial: | $(FINAL)/6_final.gds
+	rm -f $(TRIAL)/6_1_fill.odb $(TRIAL)/6_1_retry_*
+	$(LAYOUT_TRIAL) run RUN_SCRIPT=flow/eco_trial.tcl ECO_SOURCE=$(FINAL) RUN_LOG_NAME_STEM=6_0_trial
+	database=$(TRIAL)/6_0_trial.odb; changes=$(TRIAL)/eco_changes.txt; \
+	for attempt in 1 2 3; do \
+		$(LAYOUT_TRIAL) run RUN_SCRIPT=flow/eco_route.tcl ECO_ROUTE_DB=$$database ECO_CHANGES=$$changes \
+			ECO_ROUTE_ATTEMPT=$$attempt RUN_LOG_NAME_STEM=6_1_route_$$attempt; \
+		test -s $(TRIAL)/6_1_fill.odb && break; \
+		test -s $(TRIAL)/6_1_retry_$$attempt.odb || exit 1; \
+		database=$(TRIAL)/6_1_retry_$$attempt.odb; changes=$(TRIAL)/6_1_retry_$$attempt.changes; \
+	done
+	test -s $(TRIAL)/6_1_fill.odb
 
 # Extraction and the final database of the patch, for the repair stage
 eco-extract: $(PATCHED)/6_final.odb

@@ -84,3 +84,49 @@ The cases of the second reading are given in the following table.
 16 serious  With an eight-entry FIFO a sink at 60 cycles   16-entry FIFO, the new track counted in the    Bench run ``test=backpressure`` with a sink that
             per record blocks starts and breaks 20 us.     admission, starts only on the 72-cycle grid.   takes a record every 60 cycles.
 == ======== ============================================== ============================================== =================================================
+
+3. Release 1.2
+==============
+
+The plan of release 1.2 (block specification, section 11) was reviewed in
+the same way, by a reviewer who had the requirements, the plan and the base
+design's documents. The findings, all accepted, are given in the following
+table. The review's own numbers 13 to 18 are kept as 17 to 22 here.
+
+== ======== ============================================== ============================================== =================================================
+#  Severity Failing case                                   Fix                                            Covered by
+== ======== ============================================== ============================================== =================================================
+17 serious  Routing only the changed nets had never        Incremental routing proved first on a trial    Trial routing record in runs/; the release's
+            completed on this layout (DRT-1231 on          patch of a few buffers, with the wires of      ECO routing log (nets rerouted, router
+            untouched scan-enable pins), so about 100      every net whose pin access the new cells take  violations); sign-off ``routing`` and
+            new flip-flops on existing clock and enable    destroyed too; a full detailed route on the    ``frozen`` on the ECO database.
+            nets would stop the same way.                  kept guides as the fallback.
+18 moderate With ``SPLIT = 2`` and slots inlier, inlier,   The dropped count adds 0, 1 or 2 in a cycle,   Model case ``segments_split2`` and bench run
+            outlier, outlier, inlier, inlier both          and each count is taken on a valid stage of    ``test=cases`` on it (both segments of a track
+            segments are emptied in one cycle, and stale   the sequencer.                                 dropped at once); bench run ``test=core_reset``
+            masks could be counted after ``rst_n`` alone.                                                 (``rst_n`` alone in mid-window, then
+                                                                                                          ``SEGMENTS`` against the model); model unit
+                                                                                                          tests of each counting rule.
+19 moderate The nearest clock leaf may be a gated lane     New ``clk`` flip-flops go on ungated leaves    Sign-off ``clocks``, ``slack`` and ``equiv`` on
+            leaf, so increments are lost; new sinks also   that already clock the sequencer or the        the ECO database; hold by corner against
+            delay the base flip-flops on that leaf.        handshake, at most six a leaf, and the whole   release 1.1 in the release's run record.
+                                                           block is timed again at every corner.
+20 moderate Editing the via stacks before the rebuild      The grid stays as in release 1.1; the          Sign-off ``drc`` of the ECO database (the same
+            starts from a layout never signed off, and     M8.S.8 markers stay listed as open.            M8.S.8 class); ``frozen`` keeps M8, V8 and M9.
+            narrowing the stack pads leaves the M8.S.8
+            markers.
+21 moderate With ``rtl/`` holding the new function, the    The base's sources stay as they are; the       ``make eco-sources``; base and release 1.2
+            base's ``rtl`` check compares the 1.1 layout   change is patches in ``eco/`` applied to       function checks side by side in CI; the
+            with the 1.2 RTL and cannot pass.              copies that ``eco/design.json`` names.         release run of release 1.2.
+22 minor    All 64 new ``clk`` flip-flops in one chain     New flip-flops enter the chain ahead of the    ``make scan-sim`` on the ECO database (every
+            lengthen it, and an insertion between the two  nearest scan flop of their own leaf, never     chain shifted); the floorplan check's chain
+            stages of a synchronizer breaks its rule.      ahead of a synchronizer's second stage.        trace on the final database.
+== ======== ============================================== ============================================== =================================================
+
+The function of ``SEGMENTS`` is also covered by the bench's comparison with
+the model after every window of the workload and of every case, by the case
+``segments_split0`` (``SPLIT = 0``), by the ``apb_reset`` and ``resets``
+runs (``presetn`` alone), by the ``registers`` run (``ID`` reads
+0x54560602), and by the unit bench ``tvu_segments_tb``, which deposits
+values near the top of both counters and checks the wrap against the
+model.

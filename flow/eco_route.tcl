@@ -6,9 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set start [clock seconds]
 set database $::env(ECO_ROUTE_DB)
 
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $database
-read_sdc [file rootname $database].sdc
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
     source $::env(FASTROUTE_TCL)
 } else {
@@ -26,7 +24,11 @@ set listed_nets {}
 set stream [open $::env(ECO_CHANGES)]
 foreach line [split [read $stream] \n] {
     if {[string trim $line] eq ""} continue
-    lassign $line kind name
+    # Names keep the backslashes of escaped brackets, so the line is not
+    # read as a Tcl list.
+    if {![regexp {^(\S+) (\S+)$} [string trim $line] -> kind name]} {
+        error "eco_route: line not read in the changes: $line"
+    }
     switch -- $kind {
         inst {
             set inst [$block findInst $name]
@@ -167,11 +169,13 @@ foreach net [dict values $reroute] {
 # ---------------------------------------------------------------------------
 
 # The detailed router works through the whole die in each pass and rips up
-# the regular nets it finds there. On this block that took over 10 minutes
-# and 30 GB for the first fifth of a pass, however few nets had changed.
+# the regular nets it finds there. On this block the first fifth of a pass
+# took four minutes and 28 GB, however few nets had changed.
 # Every other routed net is therefore held as special wiring of its own net
-# while the router runs, which it treats as fixed, and its own wire and
-# guides are put back afterwards.
+# while the router runs, which it treats as fixed, and its own wire, guides
+# and pins are put back afterwards. The pins are disconnected meanwhile,
+# because the router crashed on writing the access points of pins on a
+# special net (dbITerm::setAccessPoint).
 proc hold_net {net} {
     set wire [$net getWire]
     set swire [odb::dbSWire_create $net ROUTED]
@@ -233,16 +237,23 @@ proc hold_net {net} {
     }
     $net clearGuides
     $wire detach
+    set pins [$net getITerms]
+    foreach iterm $pins {
+        $iterm disconnect
+    }
     $net setSpecial
-    return [list $wire $guides]
+    return [list $wire $guides $pins]
 }
 
 # With keep 0 the wire of the first routing is dropped, for a net that the
 # router is to route again.
 proc release_net {net held keep} {
-    lassign $held wire guides
+    lassign $held wire guides pins
     $net destroySWires
     $net clearSpecial
+    foreach iterm $pins {
+        $iterm connect $net
+    }
     $wire attach $net
     if {!$keep} {
         odb::dbWire_destroy $wire
@@ -266,26 +277,6 @@ puts "eco_route: [dict size $held] nets held as special wiring"
 # Detailed routing
 # ---------------------------------------------------------------------------
 
-# Nets to route again after a failed attempt. A held net goes back to the
-# router without its old wire.
-proc route_again {net} {
-    global held reroute
-    set name [$net getName]
-    if {[dict exists $reroute $name]} {
-        return 0
-    }
-    if {[dict exists $held $name]} {
-        release_net $net [dict get $held $name] 0
-        dict unset held $name
-    } elseif {[$net isSpecial]} {
-        return 0
-    } elseif {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    dict set reroute $name $net
-    return 1
-}
-
 proc report_violations {file} {
     if {![file exists $file]} {
         return {}
@@ -293,46 +284,37 @@ proc report_violations {file} {
     set stream [open $file]
     set text [read $stream]
     close $stream
-    return [list [regexp -all {violation type:} $text] [lsort -unique [regexp -all -inline {net:(\S+)} $text]]]
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        lappend names $name
+    }
+    return [list [regexp -all {violation type:} $text] [lsort -unique $names]]
 }
 
-# DRT-1231 names the first pin without an access point and stops, and the
-# nets of that pin's cell are routed again in the next attempt. Violations
-# left at the end of an attempt lie against held wiring as a rule, since the
-# router cannot move it, so the held nets that the report names are routed
-# again too. Three attempts at most.
-set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITER)] ? $::env(ECO_ROUTE_END_ITER) : 20}]
-for {set attempt 1} {1} {incr attempt} {
-    set attempt_log $::env(LOG_DIR)/eco_route_attempt_$attempt.log
-    file delete $drc_report
-    set failed [catch {
-        tee -file $attempt_log [list detailed_route -output_drc $drc_report -droute_end_iter $end_iteration \
-                                    -drc_report_iter_step 1 -verbose 1]
-    } message]
+# One detailed route a session: a second one in the same session stops
+# with DRT-0053 once nets have been held and released. When an attempt
+# leaves violations, they lie against held wiring as a rule, since the
+# router cannot move it, so every net that the report names loses its wire
+# and the database goes to a fresh session with those nets listed. DRT-1231
+# names the first pin without an access point and stops, and the nets of
+# that pin's cell are passed on in the same way. The Makefile runs three
+# attempts at most.
+set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
+set drc_report $::env(REPORTS_DIR)/eco_route_drc_$attempt.rpt
+set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITER)] ? $::env(ECO_ROUTE_END_ITER) : 12}]
+set attempt_log $::env(LOG_DIR)/eco_route_attempt_$attempt.log
+file delete $drc_report
+set failed [catch {
+    tee -file $attempt_log [list detailed_route -output_drc $drc_report -droute_end_iter $end_iteration \
+                                -drc_report_iter_step 1 -verbose 1]
+} message]
 
-    if {!$failed} {
-        lassign [report_violations $drc_report] violations names
-        if {$violations == 0} break
-        set added 0
-        foreach {match name} $names {
-            set net [$block findNet [string map {\\ ""} $name]]
-            if {$net eq "NULL"} {
-                set net [$block findNet $name]
-            }
-            if {$net ne "NULL"} {
-                incr added [route_again $net]
-            }
-        }
-        if {$attempt >= 3 || $added == 0} break
-        puts "eco_route: attempt $attempt left $violations violations, $added held nets routed again"
-        continue
-    }
-
+set again {}
+if {$failed} {
     set stream [open $attempt_log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
     close $stream
-    if {$attempt >= 3 || [llength $pins] == 0} {
+    if {[llength $pins] == 0} {
         error "eco_route: detailed routing failed in attempt $attempt: $message"
     }
     set pin [string map {\\ ""} [lindex $pins end]]
@@ -341,15 +323,46 @@ for {set attempt 1} {1} {incr attempt} {
         error "eco_route: detailed routing failed at $pin, a cell not found"
     }
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-            route_again [$iterm getNet]
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend again $net
         }
     }
-    puts "eco_route: attempt $attempt stopped at $pin, nets of [$inst getName] routed again"
+    puts "eco_route: attempt $attempt stopped at $pin"
+} else {
+    lassign [report_violations $drc_report] violations names
+    foreach name $names {
+        set net [$block findNet [string map {\\ ""} $name]]
+        if {$net eq "NULL"} {
+            set net [$block findNet $name]
+        }
+        if {$net ne "NULL" && (![$net isSpecial] || [dict exists $held [$net getName]])} {
+            lappend again $net
+        }
+    }
+    if {$violations > 0} {
+        puts "eco_route: attempt $attempt left $violations violations"
+    }
 }
 
 foreach name [dict keys $held] {
     release_net [$block findNet $name] [dict get $held $name] 1
+}
+
+if {[llength $again] > 0} {
+    set next $::env(RESULTS_DIR)/6_1_retry_$attempt
+    set stream [open $next.changes w]
+    foreach net [lsort -unique $again] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts $stream "net [$net getName]"
+    }
+    close $stream
+    write_db $next.odb
+    file copy -force [file rootname $database].sdc $next.sdc
+    puts "eco_route: [llength [lsort -unique $again]] nets passed to attempt [expr {$attempt + 1}] in $next.odb"
+    exit 3
 }
 
 # ---------------------------------------------------------------------------
@@ -371,6 +384,12 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
+set stream [open $::env(REPORTS_DIR)/eco_route_nets.txt w]
+foreach name [lsort [dict keys $reroute]] {
+    puts $stream $name
+}
+close $stream
+
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 puts [format "eco_route: %d nets rerouted, %d violations, %.1f minutes" [dict size $reroute] $violations $minutes]
 puts [format "eco_route: wire length of the rerouted nets %.1f um before, %.1f um after, %d cells moved" \
@@ -394,4 +413,4 @@ global_connect
 check_placement
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force [file rootname $database].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
