@@ -155,6 +155,10 @@ PATCHED         := $(WORK)/results/asap7/tvu/$(PATCH_VARIANT)
 RELEASE_VARIANT := $(PATCH_VARIANT)-eco
 RELEASE         := $(WORK)/results/asap7/tvu/$(RELEASE_VARIANT)
 
+# Cells within this distance, in um, of a new or changed cell lose their
+# nets' wires in the first routing attempt.
+ECO_ROUTE_MARGIN ?= 1.0
+
 LAYOUT_PATCH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/layout.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(PATCH_VARIANT) NUM_CORES=8 \
 	DONT_USE_CELLS='$(DONT_USE)'
@@ -207,16 +211,19 @@ eco-route: $(PATCHED)/6_1_fill.odb
 
 # Each attempt is a session of its own; one that leaves violations passes
 # its database and the nets to route again to the next (flow/eco_route.tcl).
+# After three attempts every net is routed again on the kept guides.
 $(PATCHED)/6_1_fill.odb: $(call content,eco-route,$(PATCHED)/6_0_patch.odb flow/eco_route.tcl flow/layout.mk) | $(PATCHED)/6_0_patch.odb
 	rm -f $@ $(PATCHED)/6_1_retry_*
 	database=$(PATCHED)/6_0_patch.odb; changes=$(PATCHED)/6_0_patch.changes; \
 	for attempt in 1 2 3; do \
 		$(LAYOUT_PATCH) run RUN_SCRIPT=flow/eco_route.tcl ECO_ROUTE_DB=$$database ECO_CHANGES=$$changes \
-			ECO_ROUTE_ATTEMPT=$$attempt RUN_LOG_NAME_STEM=6_1_route_$$attempt; \
+			ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) RUN_LOG_NAME_STEM=6_1_route_$$attempt; \
 		test -s $@ && break; \
 		test -s $(PATCHED)/6_1_retry_$$attempt.odb || exit 1; \
 		database=$(PATCHED)/6_1_retry_$$attempt.odb; changes=$(PATCHED)/6_1_retry_$$attempt.changes; \
-	done
+	done; \
+	test -s $@ || $(LAYOUT_PATCH) run RUN_SCRIPT=flow/eco_route.tcl ECO_ROUTE_DB=$$database ECO_CHANGES=$$changes \
+		ECO_ROUTE_ATTEMPT=4 ECO_ROUTE_ALL=1 RUN_LOG_NAME_STEM=6_1_route_all
 	test -s $@
 
 # Trial: a few buffers on long nets of the sequencer and the handshake,
@@ -399,7 +406,10 @@ functions: eco-sources
 	cat $(SIGNOFF_OUT)/function.log $(SIGNOFF_OUT)/eco-function.log; \
 	exit $$status
 
-ci: model cases-current unit reset-sim eco-cases-current eco-model eco-unit eco-reset-sim functions early check-floorplan check-latency scan-sim
+# The function checks run beside the flow to global placement.
+ci: model cases-current unit reset-sim eco-cases-current eco-model eco-unit eco-reset-sim
+	$(MAKE) --no-print-directory -j2 functions early
+	$(MAKE) --no-print-directory check-floorplan check-latency scan-sim
 
 # ---------------------------------------------------------------------------
 # Release 1.2 sources: the base's RTL, benches and model with eco/ applied

@@ -92,7 +92,8 @@ proc routed_length {net} {
 
 # A new cell can take the access points of its neighbours' pins, so the nets
 # of every cell within a margin of a new or changed cell are routed again.
-set margin [expr {round(1.0 * $dbu)}]
+set margin_um [expr {[info exists ::env(ECO_ROUTE_MARGIN)] ? $::env(ECO_ROUTE_MARGIN) : 1.0}]
+set margin [expr {round(max($margin_um, 0.1) * $dbu)}]
 set bin_size [expr {10 * $margin}]
 set bins [dict create]
 foreach inst [$block getInsts] {
@@ -162,6 +163,22 @@ foreach net [dict values $reroute] {
     if {[llength [$net getGuides]] == 0 && [$net getTermCount] > 1} {
         error "eco_route: net [$net getName] has no route guide"
     }
+}
+
+# Fallback: with ECO_ROUTE_ALL set, every regular net loses its wire and is
+# routed again on the guides of the first routing, in one detailed route
+# of the whole block, and no net is held.
+set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
+if {$route_all} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            incr length_before [routed_length $net]
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set reroute [$net getName] $net
+    }
+    puts "eco_route: every net routed again, [dict size $reroute] nets"
 }
 
 # ---------------------------------------------------------------------------
@@ -288,7 +305,38 @@ proc report_violations {file} {
     foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
         lappend names $name
     }
-    return [list [regexp -all {violation type:} $text] [lsort -unique $names]]
+    set boxes {}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+        lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+    return [list [regexp -all {violation type:} $text] [lsort -unique $names] $boxes]
+}
+
+# Non-special nets of the cells within a margin of a box given in um
+proc nets_near {box margin} {
+    global bins bin_size dbu
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {round(($x0 - $margin) * $dbu)}]
+    set y0 [expr {round(($y0 - $margin) * $dbu)}]
+    set x1 [expr {round(($x1 + $margin) * $dbu)}]
+    set y1 [expr {round(($y1 + $margin) * $dbu)}]
+    set nets {}
+    for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
+        for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
+            if {![dict exists $bins "$bx $by"]} continue
+            foreach inst [dict get $bins "$bx $by"] {
+                set box [$inst getBBox]
+                if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        lappend nets $net
+                    }
+                }
+            }
+        }
+    }
+    return $nets
 }
 
 # One detailed route a session: a second one in the same session stops
@@ -300,8 +348,9 @@ proc report_violations {file} {
 # that pin's cell are passed on in the same way. The Makefile runs three
 # attempts at most.
 set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
+set retry_margin 2.0
 set drc_report $::env(REPORTS_DIR)/eco_route_drc_$attempt.rpt
-set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITER)] ? $::env(ECO_ROUTE_END_ITER) : 12}]
+set end_iteration [expr {[info exists ::env(ECO_ROUTE_END_ITER)] ? $::env(ECO_ROUTE_END_ITER) : ($route_all ? 64 : 12)}]
 set attempt_log $::env(LOG_DIR)/eco_route_attempt_$attempt.log
 file delete $drc_report
 set failed [catch {
@@ -330,7 +379,11 @@ if {$failed} {
     }
     puts "eco_route: attempt $attempt stopped at $pin"
 } else {
-    lassign [report_violations $drc_report] violations names
+    # The nets of the cells around each violation go too, so that the next
+    # attempt has room to move them: the violations left against held
+    # wiring (shorts and spacing to the supply stacks on M3 among them)
+    # came back when only the two nets of each were routed again.
+    lassign [report_violations $drc_report] violations names boxes
     foreach name $names {
         set net [$block findNet [string map {\\ ""} $name]]
         if {$net eq "NULL"} {
@@ -347,6 +400,11 @@ if {$failed} {
 
 foreach name [dict keys $held] {
     release_net [$block findNet $name] [dict get $held $name] 1
+}
+if {!$failed && [llength $again] > 0} {
+    foreach box $boxes {
+        lappend again {*}[nets_near $box $retry_margin]
+    }
 }
 
 if {[llength $again] > 0} {
