@@ -406,9 +406,16 @@ functions: eco-sources
 	cat $(SIGNOFF_OUT)/function.log $(SIGNOFF_OUT)/eco-function.log; \
 	exit $$status
 
-# The function checks run beside the flow to global placement.
+# The function checks run beside the flow to global placement, as a second
+# make of their own: the flow's stages must not run side by side.
 ci: model cases-current unit reset-sim eco-cases-current eco-model eco-unit eco-reset-sim
-	$(MAKE) --no-print-directory -j2 functions early
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory functions > $(SIGNOFF_OUT)/functions.log 2>&1 & functions=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory early || status=1; \
+	wait $$functions || status=1; \
+	cat $(SIGNOFF_OUT)/functions.log; \
+	exit $$status
 	$(MAKE) --no-print-directory check-floorplan check-latency scan-sim
 
 # ---------------------------------------------------------------------------

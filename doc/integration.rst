@@ -477,3 +477,28 @@ following:
 * The models' output transitions at 16 fF are up to 9.4 ps shorter than the
   block's at its pins (section 8.3). The check lists them and does not judge
   them.
+
+10. Release 1.2
+===============
+
+Release 1.2 adds the read-only register ``SEGMENTS`` at 0x018 and sets the
+revision field of ``ID`` to 2, so ``ID`` resets to 0x54560602 (interface
+specification, section 6.1). No port, pin, clock or latency changes. The
+figures of sections 2 to 8 are those of release 1.1 until release 1.2 has
+its own views. Its 96 new flip-flops join the scan chains, whose lengths on
+the patched database of run 014 are given in the following table
+(``make scan-sim`` on that database, 9 of 9 items pass).
+
+======== ========== ===========
+Chain    Clock      Flip-flops
+======== ========== ===========
+0        ``clk``    2,335
+1, 2     ``clk``    2,334 each
+3        ``clk``    2,360
+4        ``clk``    2,372
+5, 6     ``clk``    2,334 each
+7        ``pclk``   193
+======== ========== ===========
+
+There are 16,596 scan flip-flops in all. Chains 0 and 7 keep an odd
+length, so they still return the complement of the pattern shifted in.

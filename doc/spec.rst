@@ -703,9 +703,10 @@ constraints. Scan chains never mix the two clock domains.
 10. Status
 ==========
 
-The design is signed off: run 008's layout passed the release run of
-sign-off (README, release 1.0). The items still open are listed in the
-README, with the run that measured each figure.
+Releases 1.0 and 1.1 are signed off: the layouts of runs 008 and 011
+passed the release runs of sign-off (README). Release 1.2 (section 11) is
+not signed off yet. The items still open are listed in the README, with
+the run that measured each figure.
 
 
 11. Release 1.2: segment counters by ECO

@@ -37,6 +37,16 @@ passed` with every own script passing and the checkout unchanged, and then
 levels, faults`, with `rebuilt` 5 of 5 and `record` 17 of 17 and an empty
 pending list. The items that stay open are listed under Status.
 
+**Release 1.2 is not signed off.** It adds the read-only register
+`SEGMENTS` at 0x018 (tracks split and segments dropped) and sets the `ID`
+revision to 2, as an ECO on release 1.1's routed database (specification,
+section 11). Its RTL, bench and model changes are patches in `eco/`, its
+sign-off configuration is `signoff/tvu_eco.toml`, and its function checks
+pass in CI. The ECO stages have run through the patch and into routing
+(run 014), where no incremental attempt has yet routed the patch without
+violations; the release run has not been made. The section Release 1.2
+below gives what stands.
+
 ## Targets and results
 
 The figures come from run 011, the release run of release 1.1 at commit
@@ -127,6 +137,32 @@ buffers, IR drop and power agree within 0.2 ps or exactly
 (`runs/011_release_1_1.rst`). Later commits change the mutant proofs
 (run 012, which proves nothing new) and documents only.
 
+## Release 1.2
+
+Release 1.2 is work in progress on top of release 1.1. Its figures come
+from run 014 (commits c3c4463 to 97f2dd0), a development build whose base
+is a copy of run 011's build, and from the function checks in CI.
+
+| Change | Where |
+|---|---|
+| `SEGMENTS` at 0x018: [15:0] tracks split, [31:16] segments dropped; `ID` revision 2 (0x54560602) | interface specification, section 6.1 and 6.1.1; specification, section 11.1 |
+| RTL, bench, unit benches and model as patches applied to copies in `build/eco` | `eco/*.patch`, `eco/design.json`, `make eco-sources` |
+| ECO stages on release 1.1's final database | `make eco-synth`, `eco-cones`, `eco-patch`, `eco-route`, `eco-extract`, `eco-repair`, `eco-final`; specification, section 11.4 |
+| Sign-off of the ECO with the same limits and a `[frozen]` table on release 1.1's final database | `signoff/tvu_eco.toml`; specification, section 11.5 |
+| Review of the plan of the change | `doc/design_review.rst`, section 3 |
+
+What stands, from run 014 and CI:
+
+| Item | Result | Run |
+|---|---|---|
+| Function checks of the patched RTL and bench | lock, design 14/14, bench 16/16, coverage 3/3, mutants 2/2 (survivors 23, 24, 98 as in release 1.1); track interval 72, window 18,662 | CI (`make functions`), run 014 |
+| Patched unit benches, model and reset simulation | pass, counter wrap by a deposit near the top of each counter | CI (`make eco-unit`, `eco-model`, `eco-reset-sim`) |
+| Changed registers | 96 new flip-flops, 33 changed inputs (`apb/prdata_q`, `apb/pslverr_q`), 751 cone cells | `make eco-cones`, run 014 |
+| Patch | 847 cells added, 130 dead gates removed, 0 base cells moved | `make eco-patch`, run 014 |
+| Netlist and RTL against the patched layout | equiv 6/6, rtl 7/7, gatesim 24/24, size, structure and crossings pass | sign-off by hand on the patched database, run 014 |
+| Scan chains | 8 of 8 shift; lengths 2,335, 2,334, 2,334, 2,360, 2,372, 2,334, 2,334, 193 | `make scan-sim` on the patched database, run 014 |
+| Routing | not complete: 3 violations left after three attempts (run 014); routing every net on the kept guides not yet run | `make eco-route`, run 014 |
+
 ## Status
 
 Closed:
@@ -150,6 +186,10 @@ Closed:
   that of run 008, since every M9 strap is taken as an ideal supply.
 
 Open:
+- Release 1.2 is not signed off: its routing, extraction, repair, views
+  and sign-off run are still to be made, and its release run with them
+  (run 014, section Release 1.2). The views in `views/` are still those
+  of release 1.1.
 - Three surviving mutants are not killed by any test. Each changes an
   output of its own unit, and by the RTL's gating the difference never
   reaches an output of the block. For lane 5's word-present term at grid
@@ -239,20 +279,25 @@ edges.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-checks, checks that the committed cases are what the generator writes,
-runs the unit benches, runs `signoff run signoff/tvu.toml --only
-lock,design,bench,coverage,mutants` (coverage and mutants included), takes
-the flow through global placement, runs `signoff run --early` on the placed
-database, and runs the floorplan check, the fixed-latency check, the
-four-state reset simulation and the scan shift simulation through every
-chain. On commit fbf9b99 it took 25 minutes from a clean clone, pinned to 7
+runs the unit benches and the four-state reset simulation, does the same
+for release 1.2 on the patched copies (`eco-cases-current`, `eco-model`,
+`eco-unit`, `eco-reset-sim`), runs `signoff run signoff/tvu.toml` and
+`signoff run signoff/tvu_eco.toml`, each `--only
+lock,design,bench,coverage,mutants`, side by side and beside the flow
+through global placement, runs `signoff run --early` on the placed
+database, and runs the floorplan check, the fixed-latency check and the
+scan shift simulation through every chain. On commit fbf9b99 it took 25 minutes from a clean clone, pinned to 7
 cores beside a sign-off run (20 minutes alone on commit 4e2a21a).
 
-`make signoff` rebuilds every stage from a clean checkout to GDS (one make
-call a stage), runs the ECO stage on the routed database, writes the
-hand-off views, runs the whole `signoff run
-signoff/tvu.toml --record` and then the project's own scripts on the final
-layout. Run 011 took 188 minutes on 8 threads, 89 of them in detailed
-routing and 41 in the sign-off run (run 008: 156, 77 and 38). A stage is redone when the content of
+`make signoff` rebuilds every stage of release 1.1 from a clean checkout to
+GDS (one make call a stage) with its repair stage, applies the ECO stages
+of release 1.2 to that database, writes the hand-off views, runs the whole
+`signoff run signoff/tvu_eco.toml --record` and then the project's own
+scripts on the final layout. Run 011's call, which had release 1.1's stages,
+sign-off run (41 minutes) and own scripts only, took 188 minutes on 8
+threads. No such call has yet run with the ECO stages. The base's own
+configuration, `signoff/tvu.toml`, still signs off release 1.1's final
+database (`build/flow/results/asap7/tvu/base-eco`). A stage is redone when the content of
 its inputs changes, not their dates.
 
 | Target | What it does |
@@ -262,8 +307,15 @@ its inputs changes, not their dates.
 | `make place` | scan flops, global placement, chains stitched by placement |
 | `make resize`, `cts`, `grt`, `route`, `final`, `gds` | the layout stages, each from the database of the one before |
 | `make eco`, `eco-gds` | repair on the routed database: threshold-voltage swaps first, then buffering with incremental routing for what swaps cannot mend; the final report and GDS (variant `base-eco`) |
-| `make views` | hand-off views of the final database |
-| `make signoff` | every stage, the views, the whole sign-off run and the own scripts |
+| `make eco-sources` | copies of `rtl`, `tb`, `model`, `tests` and `scripts` in `build/eco` with the patches of `eco/` applied |
+| `make eco-synth`, `eco-cones`, `eco-patch` | release 1.2: synthesis of the patched RTL, the cones of the changed registers, and the patch placed into release 1.1's final database |
+| `make eco-route`, `eco-extract`, `eco-repair`, `eco-final` | release 1.2: routing of the changed nets, extraction, the repair stage and the final database and GDS (variant `base-segments-eco`) |
+| `make eco-trial` | the routing stage on a trial patch of six buffers (run 013) |
+| `make eco-frozen-list` | the frozen check's exceptions of `signoff/tvu_eco.toml`, from the patch |
+| `make eco-picture` | cells added and removed by release 1.2 (`doc/images/eco.png`) |
+| `make functions` | the function checks of release 1.1 and 1.2 side by side |
+| `make views` | hand-off views of the final database (release 1.2's; `HANDOFF=...` names another) |
+| `make signoff` | every stage of release 1.1, the ECO stages of release 1.2, the views, the whole sign-off run of `signoff/tvu_eco.toml` and the own scripts |
 | `make own-checks` | the own scripts on the final layout |
 | `make check-floorplan` | outline, utilization, notch, halos, orientation, pin sides, layers, bank supplies, chains |
 | `make check-latency` | register hops of the gather and broadcast paths in the netlist |
