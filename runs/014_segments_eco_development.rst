@@ -128,7 +128,30 @@ came back to the same places. The stage now routes every net again on the
 kept guides after three attempts (``ECO_ROUTE_ALL``), as the plan gives
 for this case; that route has not run yet.
 
-4. What was not run
+A second series started again from the patch with the neighbours taken
+within 0.1 um (the cells that abut a new cell) instead of 1 um. Its first
+attempt routed 3,563 nets (2,448 cells) in 35.5 minutes and 26.2 GB, with
+6348 1995 1509 252 146 80 61 29 29 16 16 14 violations by iteration, then
+14. Its second attempt took the 1,519 nets of the cells within 2 um of
+those 14, began at 3,427 violations and left 22, so this series did no
+better than the first.
+
+4. Cause
+========
+
+The violations of both series gather in lane 3's area, about x 40 to 52 um
+and y 62 to 73 um, and so do the cells of the patch: 309 of its 847 cells
+lie in the box x 35 to 56 um, y 58 to 76 um. The patch places each new
+cell at the mean of the cells that it connects to, and the counters'
+cones read registers of ``seq`` that the base's placer put beside lane 3,
+so they land among lane 3's cells, where the free sites are few and the
+routing is full. The next step is a placement of the new cells that
+follows the free space (the nearest sites below a local density, or an
+incremental global placement with every base cell locked) before the
+routing stage runs again, and, if the patch still cannot be routed in
+three attempts, the route of every net on the kept guides.
+
+5. What was not run
 ===================
 
 Extraction, the repair stage, the GDS, the views, the model check, the

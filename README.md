@@ -161,7 +161,7 @@ What stands, from run 014 and CI:
 | Patch | 847 cells added, 130 dead gates removed, 0 base cells moved | `make eco-patch`, run 014 |
 | Netlist and RTL against the patched layout | equiv 6/6, rtl 7/7, gatesim 24/24, size, structure and crossings pass | sign-off by hand on the patched database, run 014 |
 | Scan chains | 8 of 8 shift; lengths 2,335, 2,334, 2,334, 2,360, 2,372, 2,334, 2,334, 193 | `make scan-sim` on the patched database, run 014 |
-| Routing | not complete: 3 violations left after three attempts (run 014); routing every net on the kept guides not yet run | `make eco-route`, run 014 |
+| Routing | not complete: 3 violations left after three attempts, and 22 in a second series with a smaller neighbourhood; a third of the new cells sit in lane 3's crowded area (run 014, section 4); routing every net on the kept guides not yet run | `make eco-route`, run 014 |
 
 ## Status
 
@@ -286,8 +286,9 @@ for release 1.2 on the patched copies (`eco-cases-current`, `eco-model`,
 lock,design,bench,coverage,mutants`, side by side and beside the flow
 through global placement, runs `signoff run --early` on the placed
 database, and runs the floorplan check, the fixed-latency check and the
-scan shift simulation through every chain. On commit fbf9b99 it took 25 minutes from a clean clone, pinned to 7
-cores beside a sign-off run (20 minutes alone on commit 4e2a21a).
+scan shift simulation through every chain. On commit 9b3ab46 it took 26 minutes from a clean clone, pinned to 7
+cores beside a routing run (release 1.1's checks alone: 20 minutes on
+commit 4e2a21a).
 
 `make signoff` rebuilds every stage of release 1.1 from a clean checkout to
 GDS (one make call a stage) with its repair stage, applies the ECO stages
