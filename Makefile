@@ -209,22 +209,35 @@ $(PATCHED)/6_0_patch.odb: $(call content,eco-patch,$(FINAL)/6_final.odb $(PATCHE
 
 eco-route: $(PATCHED)/6_1_fill.odb
 
-# Each attempt is a session of its own; one that leaves violations passes
-# its database and the nets to route again to the next (flow/eco_route.tcl).
-# After three attempts every net is routed again on the kept guides.
+# Every net is routed again on the kept guides (the first routing's, and
+# the global router's for the listed nets), in one detailed route of the
+# whole block. The incremental stage, which holds the other nets' wires,
+# left violations after three attempts in each of three series (runs 014
+# and 015), so make signoff takes this path, as the plan gives for that
+# case. The incremental attempts stay as make eco-route-attempts.
 $(PATCHED)/6_1_fill.odb: $(call content,eco-route,$(PATCHED)/6_0_patch.odb flow/eco_route.tcl flow/layout.mk) | $(PATCHED)/6_0_patch.odb
 	rm -f $@ $(PATCHED)/6_1_retry_*
+	$(LAYOUT_PATCH) run RUN_SCRIPT=flow/eco_route.tcl ECO_ROUTE_DB=$(PATCHED)/6_0_patch.odb \
+		ECO_CHANGES=$(PATCHED)/6_0_patch.changes ECO_ROUTE_ATTEMPT=all ECO_ROUTE_ALL=1 \
+		ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) RUN_LOG_NAME_STEM=6_1_route_all
+	test -s $@
+
+# Incremental routing of the patch, up to three attempts, each a session
+# of its own: one that leaves violations passes its database and the nets
+# to route again to the next (flow/eco_route.tcl). Writes the same
+# 6_1_fill.odb when an attempt ends clean. Not part of make signoff.
+.PHONY: eco-route-attempts
+eco-route-attempts: | $(PATCHED)/6_0_patch.odb
+	rm -f $(PATCHED)/6_1_fill.odb $(PATCHED)/6_1_retry_*
 	database=$(PATCHED)/6_0_patch.odb; changes=$(PATCHED)/6_0_patch.changes; \
 	for attempt in 1 2 3; do \
 		$(LAYOUT_PATCH) run RUN_SCRIPT=flow/eco_route.tcl ECO_ROUTE_DB=$$database ECO_CHANGES=$$changes \
 			ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) RUN_LOG_NAME_STEM=6_1_route_$$attempt; \
-		test -s $@ && break; \
+		test -s $(PATCHED)/6_1_fill.odb && break; \
 		test -s $(PATCHED)/6_1_retry_$$attempt.odb || exit 1; \
 		database=$(PATCHED)/6_1_retry_$$attempt.odb; changes=$(PATCHED)/6_1_retry_$$attempt.changes; \
 	done; \
-	test -s $@ || $(LAYOUT_PATCH) run RUN_SCRIPT=flow/eco_route.tcl ECO_ROUTE_DB=$$database ECO_CHANGES=$$changes \
-		ECO_ROUTE_ATTEMPT=4 ECO_ROUTE_ALL=1 RUN_LOG_NAME_STEM=6_1_route_all
-	test -s $@
+	test -s $(PATCHED)/6_1_fill.odb
 
 # Trial: a few buffers on long nets of the sequencer and the handshake,
 # routed by the same stage on release 1.1's final database. Not part of

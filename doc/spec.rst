@@ -764,10 +764,14 @@ eco-cones      both netlists flattened; register inputs that differ in
                that differ in function, with the new flip-flops, give the
                cones to copy
 eco-patch      cones copied into release 1.1's final database, gates without
-               loads removed, new cells placed near their connections with
-               every base cell locked, new flip-flops put on clock leaves and
-               into scan chains
-eco-route      incremental global and detailed routing of the changed nets
+               loads removed, new cells placed near their connections in
+               bins no denser than most of the base, with every base cell
+               locked, new flip-flops put on clock leaves and into scan
+               chains
+eco-route      global routing of the changed nets, then every net routed
+               again on the kept guides in one detailed route (the
+               incremental stage, ``make eco-route-attempts``, left
+               violations in three series of three attempts)
 eco-extract    extraction and the final database of the patch
 eco-repair     the whole block timed at every corner with the extracted
                parasitics, and every miss repaired, threshold-voltage swaps
@@ -781,6 +785,15 @@ synthesis of the patched RTL therefore gives a solver and a reciprocal
 whose gates differ from the layout's although their source is untouched.
 Those modules keep the base's netlist, so that the sign-off comparison of
 the layout with the new netlist meets the same structure there.
+
+A new cell goes first to the mean place of the cells that it connects
+to. The core is then cut into square bins of 4 um, and each new cell,
+those with the most connections to base cells first, takes the nearest
+bin whose density of cells, new ones included, stays at or under the
+base's 75th percentile of bin density (0.63 of the row area on release
+1.1's database). Placed at the mean alone, a third of the new cells went
+among lane 3's cells, up to 0.97 of the row area, and the router's last
+violations stood there (run 014).
 
 New ``clk`` flip-flops go on leaf buffers of the ``clk`` tree that already
 clock ``tvu_seq`` or ``tvu_cfg_sync`` and have no clock gate above them,

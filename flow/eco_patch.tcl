@@ -302,24 +302,197 @@ if {$fixed_count == 0} {
 foreach inst $new_insts {
     dict set where [$inst getName] [list [expr {$fixed_x / $fixed_count}] [expr {$fixed_y / $fixed_count}]]
 }
-for {set round 0} {$round < 30} {incr round} {
-    foreach inst $new_insts {
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        foreach other [dict get $neighbours [$inst getName]] {
-            if {[dict exists $new_set [$other getName]]} {
-                lassign [dict get $where [$other getName]] x y
-            } else {
-                lassign [$other getLocation] x y
+proc pull {rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        foreach inst $::new_insts {
+            set sum_x 0.0
+            set sum_y 0.0
+            set count 0
+            foreach other [dict get $::neighbours [$inst getName]] {
+                if {[dict exists $::new_set [$other getName]]} {
+                    lassign [dict get $::where [$other getName]] x y
+                } else {
+                    lassign [$other getLocation] x y
+                }
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
             }
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr count
+            if {$count > 0} {
+                dict set ::where [$inst getName] [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+            }
         }
-        if {$count > 0} {
-            dict set where [$inst getName] [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    }
+}
+pull 30
+
+# ---------------------------------------------------------------------------
+# Free space: no bin denser than most of the base
+# ---------------------------------------------------------------------------
+
+# The base routed with every wire free; the patch routes with its
+# neighbours' wires held. Where the connections pull all new cells to one
+# spot, the first placement (run 014) packed a third of them into lane 3's
+# area, up to 0.97 of the row area, and the router's last violations stood
+# there. So the core is cut into square bins of ECO_PLACE_BIN um (default
+# 4), and a new cell goes to the nearest bin whose density, new cells
+# included, stays at or under the base's 75th percentile of bin density.
+set bin_um [expr {[info exists ::env(ECO_PLACE_BIN)] ? $::env(ECO_PLACE_BIN) : 4.0}]
+set bin [expr {round($bin_um * $units)}]
+set core [$block getCoreArea]
+set core_x [$core xMin]
+set core_y [$core yMin]
+set bins_x [expr {([$core xMax] - $core_x + $bin - 1) / $bin}]
+set bins_y [expr {([$core yMax] - $core_y + $bin - 1) / $bin}]
+
+proc add_area {array_name x0 y0 x1 y1 sign} {
+    upvar #0 $array_name area
+    set bin $::bin
+    for {set i [expr {($x0 - $::core_x) / $bin}]} {$i <= ($x1 - 1 - $::core_x) / $bin} {incr i} {
+        set left [expr {$::core_x + $i * $bin}]
+        set width [expr {min($x1, $left + $bin) - max($x0, $left)}]
+        if {$width <= 0} continue
+        for {set j [expr {($y0 - $::core_y) / $bin}]} {$j <= ($y1 - 1 - $::core_y) / $bin} {incr j} {
+            set bottom [expr {$::core_y + $j * $bin}]
+            set height [expr {min($y1, $bottom + $bin) - max($y0, $bottom)}]
+            if {$height <= 0} continue
+            if {![info exists area($i,$j)]} {
+                set area($i,$j) 0.0
+            }
+            set area($i,$j) [expr {$area($i,$j) + $sign * double($width) * $height}]
         }
+    }
+}
+
+# Room: row area less the hard placement blockages over macros and the
+# notch. Used: the base's cells (fill was removed above).
+array set room {}
+array set used {}
+set blockages {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    add_area room $x0 $y0 $x1 $y1 1
+    foreach blockage $blockages {
+        lassign $blockage bx0 by0 bx1 by1
+        set ox0 [expr {max($x0, $bx0)}]
+        set oy0 [expr {max($y0, $by0)}]
+        set ox1 [expr {min($x1, $bx1)}]
+        set oy1 [expr {min($y1, $by1)}]
+        if {$ox0 < $ox1 && $oy0 < $oy1} {
+            add_area room $ox0 $oy0 $ox1 $oy1 -1
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_set [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    add_area used [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1
+}
+set densities {}
+foreach key [array names room] {
+    if {$room($key) > 0.5 * $bin * $bin} {
+        lappend densities [expr {([info exists used($key)] ? $used($key) : 0.0) / $room($key)}]
+    }
+}
+set densities [lsort -real $densities]
+set density_limit [lindex $densities [expr {int(0.75 * [llength $densities])}]]
+puts [format "eco_patch: %d bins of %.1f um; base density %.2f at the median, %.2f at the 75th percentile, %.2f at most; limit %.2f" \
+    [llength $densities] $bin_um [lindex $densities [expr {[llength $densities] / 2}]] \
+    $density_limit [lindex $densities end] $density_limit]
+
+# Cells with the most connections to placed base cells choose first.
+set order {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_insts] {
+    set fixed 0
+    foreach other [dict get $neighbours [$inst getName]] {
+        if {![dict exists $new_set [$other getName]]} {
+            incr fixed
+        }
+    }
+    lappend order [list $fixed $inst]
+}
+set order [lsort -integer -decreasing -index 0 $order]
+
+proc spread {} {
+    global bin bins_x bins_y core_x core_y room used density_limit
+    array set added {}
+    set shifts {}
+    foreach entry $::order {
+        set inst [lindex $entry 1]
+        set master [$inst getMaster]
+        set width [$master getWidth]
+        set height [$master getHeight]
+        set area [expr {double($width) * $height}]
+        lassign [dict get $::where [$inst getName]] x y
+        set ti [expr {max(0, min($bins_x - 1, ($x - $core_x) / $bin))}]
+        set tj [expr {max(0, min($bins_y - 1, ($y - $core_y) / $bin))}]
+        set best ""
+        set best_cost 0
+        for {set ring 0} {$ring < max($bins_x, $bins_y)} {incr ring} {
+            if {$best ne "" && $best_cost <= ($ring - 1) * $bin} break
+            set candidates {}
+            if {$ring == 0} {
+                lappend candidates [list $ti $tj]
+            } else {
+                for {set i [expr {$ti - $ring}]} {$i <= $ti + $ring} {incr i} {
+                    lappend candidates [list $i [expr {$tj - $ring}]] [list $i [expr {$tj + $ring}]]
+                }
+                for {set j [expr {$tj - $ring + 1}]} {$j < $tj + $ring} {incr j} {
+                    lappend candidates [list [expr {$ti - $ring}] $j] [list [expr {$ti + $ring}] $j]
+                }
+            }
+            foreach candidate $candidates {
+                lassign $candidate i j
+                if {![info exists room($i,$j)] || $room($i,$j) <= 0} continue
+                set taken [expr {([info exists used($i,$j)] ? $used($i,$j) : 0.0) \
+                    + ([info exists added($i,$j)] ? $added($i,$j) : 0.0) + $area}]
+                if {$taken > $density_limit * $room($i,$j)} continue
+                set left [expr {$core_x + $i * $bin}]
+                set bottom [expr {$core_y + $j * $bin}]
+                set px [expr {max($left, min($left + $bin - $width, $x))}]
+                set py [expr {max($bottom, min($bottom + $bin - $height, $y))}]
+                set cost [expr {abs($px - $x) + abs($py - $y)}]
+                if {$best eq "" || $cost < $best_cost} {
+                    set best [list $i $j $px $py]
+                    set best_cost $cost
+                }
+            }
+        }
+        if {$best eq ""} {
+            fail "no bin has room for [$inst getName]"
+        }
+        lassign $best i j px py
+        if {![info exists added($i,$j)]} {
+            set added($i,$j) 0.0
+        }
+        set added($i,$j) [expr {$added($i,$j) + $area}]
+        dict set ::where [$inst getName] [list $px $py]
+        lappend shifts [expr {$best_cost / double($::units)}]
+    }
+    set highest 0.0
+    foreach key [array names added] {
+        set density [expr {(([info exists used($key)] ? $used($key) : 0.0) + $added($key)) / $room($key)}]
+        set highest [expr {max($highest, $density)}]
+    }
+    set shifts [lsort -real $shifts]
+    return [list [array size added] $highest [lindex $shifts [expr {[llength $shifts] / 2}]] [lindex $shifts end]]
+}
+
+# Spread, then let the connections pull again from the spread places, three
+# times; the last spread sets the places.
+for {set pass 1} {$pass <= 3} {incr pass} {
+    lassign [spread] bins_taken highest median_shift largest_shift
+    puts [format "eco_patch: spread %d: new cells in %d bins, highest density %.2f; moved from the pulled place %.2f um at the median, %.2f um at most" \
+        $pass $bins_taken $highest $median_shift $largest_shift]
+    if {$pass < 3} {
+        pull 10
     }
 }
 foreach inst $new_insts {
