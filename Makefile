@@ -523,6 +523,13 @@ lane-table-commit:
 
 .PHONY: signoff own-checks
 
+# The sign-off run of make signoff applies the release bars, so that one
+# call from a clean checkout is the release run: the figures are compared
+# with runs/signoff.csv rather than written (SIGNOFF_FLAGS=--record writes
+# them). The own scripts run beside it on the same final database; the
+# flow's stages keep their fixed thread count (NUM_CORES).
+SIGNOFF_FLAGS ?= --release
+
 # One make call a stage, so that each stage sees the digests of what the
 # stage before it built.
 signoff:
@@ -531,8 +538,10 @@ signoff:
 		$(MAKE) --no-print-directory $$stage || exit 1; \
 	done
 	status=0; \
-	signoff run signoff/tvu_eco.toml -j 8 --record || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/tvu_eco.toml -j 8 $(SIGNOFF_FLAGS) > build/signoff_run.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory own-checks > build/own_checks.log 2>&1 || status=1; \
+	wait $$run || status=1; \
+	cat build/own_checks.log build/signoff_run.log; \
 	exit $$status
 
 # The project's checks of what sign-off does not judge, on the final layout.

@@ -484,21 +484,29 @@ following:
 Release 1.2 adds the read-only register ``SEGMENTS`` at 0x018 and sets the
 revision field of ``ID`` to 2, so ``ID`` resets to 0x54560602 (interface
 specification, section 6.1). No port, pin, clock or latency changes. The
-figures of sections 2 to 8 are those of release 1.1 until release 1.2 has
-its own views. Its 96 new flip-flops join the scan chains, whose lengths on
-the patched database of run 014 are given in the following table
-(``make scan-sim`` on that database, 9 of 9 items pass).
+views in ``views/`` are release 1.2's, written by ``make views`` from the
+final database of run 015 (a development build; release 1.2's release run
+has not been made). Its LEF equals release 1.1's byte for byte. The
+figures of sections 2 to 8 were measured on release 1.1; on run 015's
+database the model check (``make check-views``) gave the same rows as on
+release 1.1: 76 pass, 48 transition rows listed and not judged, 8
+untimed, no miss, worst -2.4 ps (earliest arrival of ``trk_data[80]`` at
+SS and 16 fF). The 96 new flip-flops join the scan chains, whose lengths
+on the final database of run 015 are given in the following table (``make
+scan-sim`` on that database, 9 of 9 items pass, and the floorplan check's
+chain trace).
 
 ======== ========== ===========
 Chain    Clock      Flip-flops
 ======== ========== ===========
 0        ``clk``    2,335
-1, 2     ``clk``    2,334 each
-3        ``clk``    2,360
-4        ``clk``    2,372
+1        ``clk``    2,334
+2        ``clk``    2,345
+3        ``clk``    2,357
+4        ``clk``    2,364
 5, 6     ``clk``    2,334 each
 7        ``pclk``   193
 ======== ========== ===========
 
-There are 16,596 scan flip-flops in all. Chains 0 and 7 keep an odd
-length, so they still return the complement of the pattern shifted in.
+There are 16,596 scan flip-flops in all. Chains 0, 2, 3 and 7 have an odd
+length, so they return the complement of the pattern shifted in.

@@ -832,3 +832,11 @@ base cells moved                    0
 nets rerouted                       at most 8,000
 ECO stages, eco-synth to eco-final  at most 120 minutes on 8 threads
 =================================== ===================================
+
+On the development build of run 015 (release 1.2's release run has not
+been made) the figures are: 847 cells added, 130 removed, 2 resized (the
+repair stage's threshold-voltage swaps), 0 base cells moved; 102,798 nets
+rerouted, since the incremental routing left violations and every net was
+routed again on the kept guides (section 11.4), so that target is missed;
+and 129 minutes for the ECO stages, of which 112 in routing, so that
+target is missed too.

@@ -27,12 +27,15 @@ Run   Stage reached            Commit       WNS      TNS    Hold    Overflow   D
 012   mutant proofs (RTL)      4eba576      n/a      n/a    n/a     n/a        n/a   n/a          ``012_mutant_proofs_function.rst``
 013   ECO routing trial        working tree n/a      n/a    n/a     n/a        n/a   12,882       ``013_eco_routing_trial.rst``
 014   ECO patch, routing       working tree +20.9    0      n/a     n/a        n/a   n/a          ``014_segments_eco_development.rst``
+015   ECO GDS, sign-off        working tree +8.5     0      +2.99   0          0     n/a          ``015_segments_eco_routed.rst``
 ===== ======================== ============ ======== ====== ======= ========== ===== ============ ===================================
 
-Run 004, 005, 007, 008, 009 and 011 figures are sign-off's (setup, hold, DRC markers beyond the
+Run 004, 005, 007, 008, 009, 011 and 015 figures are sign-off's (setup, hold, DRC markers beyond the
 stock rules) and the routers' (overflow). The area of run 005 is that of the
 netlist after constant cells are replaced by ties.
 The slack of runs 002 and 003 is measured after ``repair_design`` in the
 report session, with ideal clocks and placement parasitics. The slack of
 run 014 is that of the patched database at SS with placement parasitics,
-before routing; its area was not measured.
+before routing; its area was not measured. Run 015 is release 1.2's
+development build (stages from commit 434e396); the
+synthesized area of its patched netlist was not measured.

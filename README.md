@@ -37,15 +37,18 @@ passed` with every own script passing and the checkout unchanged, and then
 levels, faults`, with `rebuilt` 5 of 5 and `record` 17 of 17 and an empty
 pending list. The items that stay open are listed under Status.
 
-**Release 1.2 is not signed off.** It adds the read-only register
-`SEGMENTS` at 0x018 (tracks split and segments dropped) and sets the `ID`
-revision to 2, as an ECO on release 1.1's routed database (specification,
-section 11). Its RTL, bench and model changes are patches in `eco/`, its
-sign-off configuration is `signoff/tvu_eco.toml`, and its function checks
-pass in CI. The ECO stages have run through the patch and into routing
-(run 014), where no incremental attempt has yet routed the patch without
-violations; the release run has not been made. The section Release 1.2
-below gives what stands.
+**Release 1.2 is not signed off yet: its release run has not been
+made.** It adds the read-only register `SEGMENTS` at 0x018 (tracks split
+and segments dropped) and sets the `ID` revision to 2, as an ECO on release
+1.1's routed database (specification, section 11). Its RTL, bench and model
+changes are patches in `eco/`, its sign-off configuration is
+`signoff/tvu_eco.toml`, and its function checks pass in CI. On a
+development build (run 015, stages from commit 434e396) the ECO stages ran to the final database and GDS, and
+`signoff run signoff/tvu_eco.toml -j 8 --record` on it ended `SIGNOFF PASS
+tvu-eco: 30 passed; not applicable: antenna, levels, faults, record`, with
+`lock` judged and every own script passing. The views in `views/` are
+release 1.2's from that build. The section Release 1.2 below gives the
+figures.
 
 ## Targets and results
 
@@ -140,8 +143,15 @@ buffers, IR drop and power agree within 0.2 ps or exactly
 ## Release 1.2
 
 Release 1.2 is work in progress on top of release 1.1. Its figures come
-from run 014 (commits c3c4463 to 97f2dd0), a development build whose base
-is a copy of run 011's build, and from the function checks in CI.
+from run 015 (the stages ran from commit 434e396), a development build whose base is a copy of run 011's build, from run 014
+for the stages before the patch, and from the function checks in CI. They
+are not those of a release run: none has been made for release 1.2.
+
+![Cells of the ECO](doc/images/eco.png)
+
+The picture (`make eco-picture`, run 015's final database against release
+1.1's) marks the 847 added cells in red, the places of the 130 removed
+gates in blue and the 33 flip-flops whose input cone changed in yellow.
 
 | Change | Where |
 |---|---|
@@ -150,18 +160,50 @@ is a copy of run 011's build, and from the function checks in CI.
 | ECO stages on release 1.1's final database | `make eco-synth`, `eco-cones`, `eco-patch`, `eco-route`, `eco-extract`, `eco-repair`, `eco-final`; specification, section 11.4 |
 | Sign-off of the ECO with the same limits and a `[frozen]` table on release 1.1's final database | `signoff/tvu_eco.toml`; specification, section 11.5 |
 | Review of the plan of the change | `doc/design_review.rst`, section 3 |
+| Register map, revision, scan chain lengths | integration notes, section 10 |
 
-What stands, from run 014 and CI:
+The ECO's own targets (specification, section 11.5), from run 015:
 
-| Item | Result | Run |
-|---|---|---|
-| Function checks of the patched RTL and bench | lock, design 14/14, bench 16/16, coverage 3/3, mutants 2/2 (survivors 23, 24, 98 as in release 1.1); track interval 72, window 18,662 | CI (`make functions`), run 014 |
-| Patched unit benches, model and reset simulation | pass, counter wrap by a deposit near the top of each counter | CI (`make eco-unit`, `eco-model`, `eco-reset-sim`) |
-| Changed registers | 96 new flip-flops, 33 changed inputs (`apb/prdata_q`, `apb/pslverr_q`), 751 cone cells | `make eco-cones`, run 014 |
-| Patch | 847 cells added, 130 dead gates removed, 0 base cells moved | `make eco-patch`, run 014 |
-| Netlist and RTL against the patched layout | equiv 6/6, rtl 7/7, gatesim 24/24, size, structure and crossings pass | sign-off by hand on the patched database, run 014 |
-| Scan chains | 8 of 8 shift; lengths 2,335, 2,334, 2,334, 2,360, 2,372, 2,334, 2,334, 193 | `make scan-sim` on the patched database, run 014 |
-| Routing | not complete: 3 violations left after three attempts, and 22 in a second series with a smaller neighbourhood; a third of the new cells sit in lane 3's crowded area (run 014, section 4); routing every net on the kept guides not yet run | `make eco-route`, run 014 |
+| Figure | Target | Measured | Run |
+|---|---|---|---|
+| Cells added | at most 1,200 | 847 (96 flip-flops) | `make eco-patch`, run 015 |
+| Cells removed | at most 200 | 130 (the old APB read multiplexer) | `make eco-patch`, run 015 |
+| Cells resized | at most 300 | 2 (threshold-voltage swaps in lane 3) | `make eco-repair`, run 015 |
+| Base cells moved | 0 | 0 | `make eco-patch`, `eco-route`, run 015; sign-off `frozen` |
+| Nets rerouted | at most 8,000 | 102,798, every net: **missed**. The incremental stage left violations after three attempts in each of three series (runs 014 and 015), so every net was routed again on the kept guides | `make eco-route`, run 015 |
+| ECO stages, eco-synth to eco-final | at most 120 minutes on 8 threads | 129 minutes, 112 of them in routing: **missed** | runs 014 and 015 |
+
+Release 1.1 (run 011, release run) against release 1.2 (run 015,
+development build), by class:
+
+| Class | Run 011 | Run 015 | Run 015 source |
+|---|---|---|---|
+| Setup at SS, TT, FF (function) | +23.0, +166.1, +233.4 ps | +8.5, +165.5, +233.5 ps | sign-off slack, 36 of 36 |
+| Setup at SS, shift mode | +755.1 ps | +564.1 ps (`cfg_sync/holding[73]` to `apb/image[73]`) | sign-off slack |
+| Hold at SS, TT, FF (both modes) | +17.3, +13.9, +7.5 ps | +14.8, +9.9, +3.0 ps | sign-off slack |
+| Slew, capacitance, fanout | 19 of 19 | 19 of 19 | sign-off electrical |
+| Global route overflow | 0 | 0 (listed nets) | `make eco-route` |
+| Router violations | 0 after 41 iterations | 0 after 30 iterations, 112 minutes, 33.5 GB | `make eco-route` |
+| Wire length, vias | 564,993 um, 1,061,302 | 579,165 um (sign-off), 1,082,110 | sign-off record; router |
+| DRC beyond the stock rules | 0 | 0; 35,504 stock markers in 17 rules, 484 of them M8.S.8, on 89 of 442 windows (not the same 89 as run 011's: the M8.S.8 markers lie at other places of the unchanged straps) | sign-off drc |
+| Cells synthesized, placed | 98,300, 102,932 | 98,821, 103,649 | sign-off size; `make check-latency` |
+| Cell area | 14,917 um2 | 15,005 um2 | sign-off record |
+| Hold buffers | 3,186 (1,562 scan, 1,624 functional) | 3,186, the same: the ECO added none | `make hold-buffers` |
+| IR drop, VDD and VSS | 1.20% (8.42 mV), 1.60% (11.2 mV) | 1.20% (8.39 mV), 1.60% (11.2 mV) | sign-off ir |
+| Power, sustained workload | 68.9 mW | 69.0 mW | sign-off power |
+| Frozen items of release 1.1 | not applicable | 10 of 10; placement allows the 130 removed gates and the clock tree the 96 new sinks, nothing else changed | sign-off frozen |
+| Netlist, RTL, bench on the layout | equiv, rtl 7/7, gatesim 24/24 | equiv, rtl 7 of 7, gatesim 24 of 24, bench 16 of 16, coverage 3 of 3, mutants 2 of 2 | sign-off |
+| Scan chains | 8 of 8 (2,335, 6 x 2,334, 161) | 8 of 8 (2,335, 2,334, 2,345, 2,357, 2,364, 2,334, 2,334, 193) | `make scan-sim`, floorplan check |
+| Model check | 76 pass, 48 listed, 8 untimed, worst -2.4 ps | the same rows and worst | `make check-views` |
+| SLVT share | 0.6% of 102,932 | 0.6% of 103,649 | `make check-latency` |
+
+Worst setup path at SS: `lanes[3].unit/phase[3]` to
+`lanes[3].unit/operand_x[2]`, +8.5 ps (run 011: `lanes[0].unit/phase[1]`
+to `operand_y[10]`, +23.0 ps); the route of every net laid lane 3's
+wires anew, and the repair stage's two swaps mended the -4.0 ps that it
+left. Worst hold at FF: `apb_penable` to `apb/pslverr_q`, whose input cone
+the patch replaced, +3.0 ps (run 011: `solver/product_high_next[1]` to
+`product_high[1]`, +7.5 ps). Record: `runs/015_segments_eco_routed.rst`.
 
 ## Status
 
@@ -186,10 +228,14 @@ Closed:
   that of run 008, since every M9 strap is taken as an ideal supply.
 
 Open:
-- Release 1.2 is not signed off: its routing, extraction, repair, views
-  and sign-off run are still to be made, and its release run with them
-  (run 014, section Release 1.2). The views in `views/` are still those
-  of release 1.1.
+- Release 1.2 is not signed off: its release run (`make signoff` in one
+  call from a clean checkout beside the locked files, about 5.5 hours) has
+  not been made. Its figures come from run 015's development build. Two
+  of the ECO's own targets are missed there: nets rerouted (every net) and
+  the ECO stages' time (129 of 120 minutes).
+- The ECO's incremental routing, which holds the other nets' wires, did
+  not route the patch clean in three series of three attempts; the
+  release routes every net again.
 - Three surviving mutants are not killed by any test. Each changes an
   output of its own unit, and by the RTL's gating the difference never
   reaches an output of the block. For lane 5's word-present term at grid
@@ -208,9 +254,9 @@ Open:
 - Soft placement regions stay off (GPL-0302). Lane 3 and lane 5 lie away
   from one of their banks and the solver fills the east arm (specification,
   section 8.4).
-- The ECO stage's buffering repair and its incremental routing ran in no
-  successful run: when swaps cannot mend a miss, the stage may still stop
-  on DRT-1231 as in runs 005 to 007.
+- The repair stage's buffering path ran in no successful run (swaps
+  sufficed in runs 008 to 015): when swaps cannot mend a miss, the stage
+  may still stop on DRT-1231 as in runs 005 to 007.
 - The models' output transitions at 16 fF are up to 9.4 ps shorter than
   the block's at its pins; the model check lists and does not judge them
   (integration notes, section 8.3).
@@ -286,20 +332,27 @@ for release 1.2 on the patched copies (`eco-cases-current`, `eco-model`,
 lock,design,bench,coverage,mutants`, side by side and beside the flow
 through global placement, runs `signoff run --early` on the placed
 database, and runs the floorplan check, the fixed-latency check and the
-scan shift simulation through every chain. On commit 9b3ab46 it took 26 minutes from a clean clone, pinned to 7
-cores beside a routing run (release 1.1's checks alone: 20 minutes on
-commit 4e2a21a).
+scan shift simulation through every chain. On commit 434e396 it took 26
+minutes from a clean clone, pinned to 7 cores beside the ECO's extraction,
+repair, GDS, views and sign-off run (release 1.1's checks alone: 20
+minutes on commit 4e2a21a).
 
 `make signoff` rebuilds every stage of release 1.1 from a clean checkout to
 GDS (one make call a stage) with its repair stage, applies the ECO stages
-of release 1.2 to that database, writes the hand-off views, runs the whole
-`signoff run signoff/tvu_eco.toml --record` and then the project's own
-scripts on the final layout. Run 011's call, which had release 1.1's stages,
-sign-off run (41 minutes) and own scripts only, took 188 minutes on 8
-threads. No such call has yet run with the ECO stages. The base's own
-configuration, `signoff/tvu.toml`, still signs off release 1.1's final
-database (`build/flow/results/asap7/tvu/base-eco`). A stage is redone when the content of
-its inputs changes, not their dates.
+of release 1.2 to that database, writes the hand-off views, and runs the
+whole `signoff run signoff/tvu_eco.toml --release` (`SIGNOFF_FLAGS`;
+`--record` writes the figures instead of comparing them) with the
+project's own scripts beside it on the final layout. The flow's stages run
+on 8 threads (`NUM_CORES`), so they repeat exactly. Run 011's call, which
+had release 1.1's stages, sign-off run (41 minutes) and own scripts only,
+took 188 minutes on 8 threads; the ECO stages took 129 minutes and the
+sign-off run 49 minutes in run 015, so a whole call is expected to take
+about 5.5 hours. No such call has yet run with the ECO stages. The base's
+own configuration, `signoff/tvu.toml`, names release 1.1's final database
+(`build/flow/results/asap7/tvu/base-eco`); its `rebuilt` item now fails,
+since `views/` holds release 1.2's views (release 1.1's are those of commit
+6515608). A stage is redone when the content of its inputs changes, not
+their dates.
 
 | Target | What it does |
 |---|---|
