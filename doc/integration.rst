@@ -153,7 +153,7 @@ Strap width             1.6 um
 Pitch                   12 um for each net, ``VDD`` and ``VSS`` alternating every 6 um
 Extent, west arm        y = 1.04 to 159.61 um (straps left of x = 152.28 um)
 Extent, under the notch y = 1.04 to 87.29 um (straps from x = 152.28 um on)
-M8 straps              49 segments, 0.24 um wide, east and west over their own net's rails,
+M8 straps               49 segments, 0.24 um wide, east and west over their own net's rails,
                         every 12.42 um for each net, ``VDD`` and ``VSS`` 6.21 um apart,
                         joined to M9 at 191 ``VDD`` and 204 ``VSS`` stacks
 Lower layers            via stacks to the M2 rails and to the SRAMs' M4 pins,
