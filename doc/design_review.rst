@@ -126,9 +126,9 @@ table. The review's own numbers 13 to 18 are kept as 17 to 22 here.
 Row 17 in the runs: the trial routed clean (run 013); the incremental
 stage on the patch left violations after three attempts in each of three
 series (runs 014 and 015), so ``make eco-route`` routes every net again
-on the kept guides, which ended with 0 violations (run 015), and sign-off
-``routing`` and ``frozen`` passed on the resulting database (run 015, a
-development build).
+on the kept guides, which ended with 0 violations (run 015, and again in
+the release run, run 016), and sign-off ``routing`` and ``frozen`` passed
+on the resulting database (runs 015 and 016).
 
 The function of ``SEGMENTS`` is also covered by the bench's comparison with
 the model after every window of the workload and of every case, by the case

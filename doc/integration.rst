@@ -485,8 +485,8 @@ Release 1.2 adds the read-only register ``SEGMENTS`` at 0x018 and sets the
 revision field of ``ID`` to 2, so ``ID`` resets to 0x54560602 (interface
 specification, section 6.1). No port, pin, clock or latency changes. The
 views in ``views/`` are release 1.2's, written by ``make views`` from the
-final database of run 015 (a development build; release 1.2's release run
-has not been made). Its LEF equals release 1.1's byte for byte. The
+final database of run 015 (a development build), which release 1.2's
+release run (run 016) gave again byte for byte. Its LEF equals release 1.1's byte for byte. The
 figures of sections 2 to 8 were measured on release 1.1; on run 015's
 database the model check (``make check-views``) gave the same rows as on
 release 1.1: 76 pass, 48 transition rows listed and not judged, 8

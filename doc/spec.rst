@@ -703,9 +703,9 @@ constraints. Scan chains never mix the two clock domains.
 10. Status
 ==========
 
-Releases 1.0 and 1.1 are signed off: the layouts of runs 008 and 011
-passed the release runs of sign-off (README). Release 1.2 (section 11) is
-not signed off yet. The items still open are listed in the README, with
+Releases 1.0, 1.1 and 1.2 are signed off: the layouts of runs 008, 011
+and 016 passed the release runs of sign-off (README); release 1.2 is
+section 11. The items still open are listed in the README, with
 the run that measured each figure.
 
 
@@ -833,10 +833,12 @@ nets rerouted                       at most 8,000
 ECO stages, eco-synth to eco-final  at most 120 minutes on 8 threads
 =================================== ===================================
 
-On the development build of run 015 (release 1.2's release run has not
-been made) the figures are: 847 cells added, 130 removed, 2 resized (the
-repair stage's threshold-voltage swaps), 0 base cells moved; 102,798 nets
-rerouted, since the incremental routing left violations and every net was
-routed again on the kept guides (section 11.4), so that target is missed;
-and 129 minutes for the ECO stages, of which 112 in routing, so that
-target is missed too.
+In release 1.2's release run (run 016, ``make signoff`` from a clean
+clone of commit 947d44b) the figures are: 847 cells added, 130 removed, 2
+resized (the repair stage's threshold-voltage swaps), 0 base cells moved;
+102,798 nets rerouted, since the incremental routing left violations and
+every net is routed again on the kept guides (section 11.4), so that
+target is missed; and 113.9 minutes for the ECO stages on 8 threads, of
+which 98.8 in routing, so that target is met. The development build of
+run 015 gave the same databases and the same counts, but took 129 minutes
+for the ECO stages with other work on the machine.

@@ -28,9 +28,10 @@ Run   Stage reached            Commit       WNS      TNS    Hold    Overflow   D
 013   ECO routing trial        working tree n/a      n/a    n/a     n/a        n/a   12,882       ``013_eco_routing_trial.rst``
 014   ECO patch, routing       working tree +20.9    0      n/a     n/a        n/a   n/a          ``014_segments_eco_development.rst``
 015   ECO GDS, sign-off        working tree +8.5     0      +2.99   0          0     n/a          ``015_segments_eco_routed.rst``
+016   GDS, release run of 1.2  947d44b      +8.5     0      +2.99   0          0     n/a          ``016_release_1_2.rst``
 ===== ======================== ============ ======== ====== ======= ========== ===== ============ ===================================
 
-Run 004, 005, 007, 008, 009, 011 and 015 figures are sign-off's (setup, hold, DRC markers beyond the
+Run 004, 005, 007, 008, 009, 011, 015 and 016 figures are sign-off's (setup, hold, DRC markers beyond the
 stock rules) and the routers' (overflow). The area of run 005 is that of the
 netlist after constant cells are replaced by ties.
 The slack of runs 002 and 003 is measured after ``repair_design`` in the

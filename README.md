@@ -37,23 +37,26 @@ passed` with every own script passing and the checkout unchanged, and then
 levels, faults`, with `rebuilt` 5 of 5 and `record` 17 of 17 and an empty
 pending list. The items that stay open are listed under Status.
 
-**Release 1.2 is not signed off yet: its release run has not been
-made.** It adds the read-only register `SEGMENTS` at 0x018 (tracks split
-and segments dropped) and sets the `ID` revision to 2, as an ECO on release
-1.1's routed database (specification, section 11). Its RTL, bench and model
-changes are patches in `eco/`, its sign-off configuration is
-`signoff/tvu_eco.toml`, and its function checks pass in CI. On a
-development build (run 015, stages from commit 434e396) the ECO stages ran to the final database and GDS, and
-`signoff run signoff/tvu_eco.toml -j 8 --record` on it ended `SIGNOFF PASS
-tvu-eco: 30 passed; not applicable: antenna, levels, faults, record`, with
-`lock` judged and every own script passing. The views in `views/` are
-release 1.2's from that build. The section Release 1.2 below gives the
-figures.
+**Release 1.2 is signed off.** It adds the read-only register `SEGMENTS`
+at 0x018 (tracks split and segments dropped) and sets the `ID` revision to
+2, as an ECO on release 1.1's routed database (specification, section 11).
+Its RTL, bench and model changes are patches in `eco/`, and its sign-off
+configuration is `signoff/tvu_eco.toml`. Its release run (run 016) was
+`make signoff` in one call from a clean clone of commit 947d44b with an
+empty build folder, beside the locked limits so that `lock` is judged, the
+flow on 8 threads: it rebuilt release 1.1's routed database (equal to run
+011's byte for byte), applied the ECO stages, wrote the views and ended
+`SIGNOFF PASS tvu-eco: 31 passed; not applicable: antenna, levels, faults`, with the release bars (`record` 17 of 17), every own
+script passing, an empty pending list and the clone unchanged. The views
+in `views/` equal those of that build. One of the ECO's own targets is
+missed: every net was routed again (section Release 1.2).
 
 ## Targets and results
 
-The figures come from run 011, the release run of release 1.1 at commit
-6515608: `make signoff` in one call from a clean clone with an empty build
+The table gives release 1.1's figures; release 1.2's, which changes
+only a register and its cones, are in the section Release 1.2 below, from
+its release run (run 016, commit 947d44b). The figures of this table come
+from run 011, the release run of release 1.1 at commit 6515608: `make signoff` in one call from a clean clone with an empty build
 folder, pinned to 8 cores, `signoff run --release` on its build and `make
 hold-buffers` on its databases. Its figures equal those of run 009 (commit
 13941b3), and the layout below M8 is that of run 008: the router's 41
@@ -142,15 +145,18 @@ buffers, IR drop and power agree within 0.2 ps or exactly
 
 ## Release 1.2
 
-Release 1.2 is work in progress on top of release 1.1. Its figures come
-from run 015 (the stages ran from commit 434e396), a development build whose base is a copy of run 011's build, from run 014
-for the stages before the patch, and from the function checks in CI. They
-are not those of a release run: none has been made for release 1.2.
+Release 1.2 is commit 947d44b. Its figures come from run 016, its release
+run: `make signoff` in one call from a clean clone of that commit with an
+empty build folder (284 minutes, exit 0), whose sign-off run applied
+the release bars. Its databases, GDS and views equal those of run 015, the
+development build on which the ECO stages were first run to the end, byte
+for byte (the GDS apart from its time stamps); the run times below are
+run 016's.
 
 ![Cells of the ECO](doc/images/eco.png)
 
-The picture (`make eco-picture`, run 015's final database against release
-1.1's) marks the 847 added cells in red, the places of the 130 removed
+The picture (`make eco-picture`, the final database of runs 015 and 016
+against release 1.1's) marks the 847 added cells in red, the places of the 130 removed
 gates in blue and the 33 flip-flops whose input cone changed in yellow.
 
 | Change | Where |
@@ -162,39 +168,40 @@ gates in blue and the 33 flip-flops whose input cone changed in yellow.
 | Review of the plan of the change | `doc/design_review.rst`, section 3 |
 | Register map, revision, scan chain lengths | integration notes, section 10 |
 
-The ECO's own targets (specification, section 11.5), from run 015:
+The ECO's own targets (specification, section 11.5), from run 016:
 
 | Figure | Target | Measured | Run |
 |---|---|---|---|
-| Cells added | at most 1,200 | 847 (96 flip-flops) | `make eco-patch`, run 015 |
-| Cells removed | at most 200 | 130 (the old APB read multiplexer) | `make eco-patch`, run 015 |
-| Cells resized | at most 300 | 2 (threshold-voltage swaps in lane 3) | `make eco-repair`, run 015 |
-| Base cells moved | 0 | 0 | `make eco-patch`, `eco-route`, run 015; sign-off `frozen` |
-| Nets rerouted | at most 8,000 | 102,798, every net: **missed**. The incremental stage left violations after three attempts in each of three series (runs 014 and 015), so every net was routed again on the kept guides | `make eco-route`, run 015 |
-| ECO stages, eco-synth to eco-final | at most 120 minutes on 8 threads | 129 minutes, 112 of them in routing: **missed** | runs 014 and 015 |
+| Cells added | at most 1,200 | 847 (96 flip-flops) | `make eco-patch`, run 016 |
+| Cells removed | at most 200 | 130 (the old APB read multiplexer) | `make eco-patch`, run 016 |
+| Cells resized | at most 300 | 2 (threshold-voltage swaps in lane 3) | `make eco-repair`, run 016 |
+| Base cells moved | 0 | 0 | `make eco-patch`, `eco-route`, run 016; sign-off `frozen` |
+| Nets rerouted | at most 8,000 | 102,798, every net: **missed**. The incremental stage left violations after three attempts in each of three series (runs 014 and 015), so every net is routed again on the kept guides | `make eco-route`, run 016 |
+| ECO stages, eco-synth to eco-final | at most 120 minutes on 8 threads | 113.9 minutes, 98.8 of them in routing (run 015, with other work on the machine: 129.4, missed) | stage outputs' times, run 016 |
 
-Release 1.1 (run 011, release run) against release 1.2 (run 015,
-development build), by class:
+Release 1.1 (run 011) against release 1.2 (run 016), both release runs,
+by class:
 
-| Class | Run 011 | Run 015 | Run 015 source |
+| Class | Run 011 | Run 016 | Run 016 source |
 |---|---|---|---|
 | Setup at SS, TT, FF (function) | +23.0, +166.1, +233.4 ps | +8.5, +165.5, +233.5 ps | sign-off slack, 36 of 36 |
 | Setup at SS, shift mode | +755.1 ps | +564.1 ps (`cfg_sync/holding[73]` to `apb/image[73]`) | sign-off slack |
 | Hold at SS, TT, FF (both modes) | +17.3, +13.9, +7.5 ps | +14.8, +9.9, +3.0 ps | sign-off slack |
 | Slew, capacitance, fanout | 19 of 19 | 19 of 19 | sign-off electrical |
 | Global route overflow | 0 | 0 (listed nets) | `make eco-route` |
-| Router violations | 0 after 41 iterations | 0 after 30 iterations, 112 minutes, 33.5 GB | `make eco-route` |
+| Router violations | 0 after 41 iterations | 0 after 30 iterations, 98.6 minutes of routing, 33.8 GB | `make eco-route` |
 | Wire length, vias | 564,993 um, 1,061,302 | 579,165 um (sign-off), 1,082,110 | sign-off record; router |
 | DRC beyond the stock rules | 0 | 0; 35,504 stock markers in 17 rules, 484 of them M8.S.8, on 89 of 442 windows (not the same 89 as run 011's: the M8.S.8 markers lie at other places of the unchanged straps) | sign-off drc |
 | Cells synthesized, placed | 98,300, 102,932 | 98,821, 103,649 | sign-off size; `make check-latency` |
 | Cell area | 14,917 um2 | 15,005 um2 | sign-off record |
-| Hold buffers | 3,186 (1,562 scan, 1,624 functional) | 3,186, the same: the ECO added none | `make hold-buffers` |
+| Hold buffers | 3,186 (1,562 scan, 1,624 functional) | 3,186 (1,562 scan, 1,624 functional), the same: the ECO added none | `make hold-buffers` |
 | IR drop, VDD and VSS | 1.20% (8.42 mV), 1.60% (11.2 mV) | 1.20% (8.39 mV), 1.60% (11.2 mV) | sign-off ir |
 | Power, sustained workload | 68.9 mW | 69.0 mW | sign-off power |
 | Frozen items of release 1.1 | not applicable | 10 of 10; placement allows the 130 removed gates and the clock tree the 96 new sinks, nothing else changed | sign-off frozen |
-| Netlist, RTL, bench on the layout | equiv, rtl 7/7, gatesim 24/24 | equiv, rtl 7 of 7, gatesim 24 of 24, bench 16 of 16, coverage 3 of 3, mutants 2 of 2 | sign-off |
+| Netlist, RTL, bench on the layout | equiv, rtl 7/7, gatesim 24/24 | equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24, bench 16 of 16, coverage 3 of 3, mutants 2 of 2 | sign-off |
+| Figures against the committed record | 17 of 17 (`tvu`) | 17 of 17 (`tvu-eco`, the rows of run 015) | sign-off record |
 | Scan chains | 8 of 8 (2,335, 6 x 2,334, 161) | 8 of 8 (2,335, 2,334, 2,345, 2,357, 2,364, 2,334, 2,334, 193) | `make scan-sim`, floorplan check |
-| Model check | 76 pass, 48 listed, 8 untimed, worst -2.4 ps | the same rows and worst | `make check-views` |
+| Model check | 76 pass, 48 listed, 8 untimed, worst -2.4 ps | 76 pass, 48 listed, 8 untimed, worst -2.4 ps | `make check-views` |
 | SLVT share | 0.6% of 102,932 | 0.6% of 103,649 | `make check-latency` |
 
 Worst setup path at SS: `lanes[3].unit/phase[3]` to
@@ -203,7 +210,9 @@ to `operand_y[10]`, +23.0 ps); the route of every net laid lane 3's
 wires anew, and the repair stage's two swaps mended the -4.0 ps that it
 left. Worst hold at FF: `apb_penable` to `apb/pslverr_q`, whose input cone
 the patch replaced, +3.0 ps (run 011: `solver/product_high_next[1]` to
-`product_high[1]`, +7.5 ps). Record: `runs/015_segments_eco_routed.rst`.
+`product_high[1]`, +7.5 ps). Records: `runs/016_release_1_2.rst` (the
+release run) and `runs/015_segments_eco_routed.rst` (the development
+build, with the third series of incremental attempts).
 
 ## Status
 
@@ -223,19 +232,20 @@ Closed:
 - Hand-off views: LEF, late and early timing models committed and held to
   a fresh build, the models checked against the block on the earliest and
   latest arrival with no miss (runs 009 and 011), and the integration notes.
+- Release 1.2 (run 016): `make signoff` in one call from a clean clone of
+  commit 947d44b rebuilt release 1.1, applied the ECO, and passed sign-off
+  with the release bars, the `[frozen]` check on release 1.1's database
+  and every own script.
 - Power grid on M8 and M9 (runs 009 and 011): 49 M8 straps across the M9 straps,
   joined at every same-net crossing through the rails' stacks. The drop is
   that of run 008, since every M9 strap is taken as an ideal supply.
 
 Open:
-- Release 1.2 is not signed off: its release run (`make signoff` in one
-  call from a clean checkout beside the locked files, about 5.5 hours) has
-  not been made. Its figures come from run 015's development build. Two
-  of the ECO's own targets are missed there: nets rerouted (every net) and
-  the ECO stages' time (129 of 120 minutes).
-- The ECO's incremental routing, which holds the other nets' wires, did
-  not route the patch clean in three series of three attempts; the
-  release routes every net again.
+- One of the ECO's own targets is missed in release 1.2's release run
+  (run 016): nets rerouted, since the ECO's incremental routing, which
+  holds the other nets' wires, did not route the patch clean in three
+  series of three attempts (runs 014 and 015), and the release routes
+  every net again on the kept guides (102,798 nets, target 8,000).
 - Three surviving mutants are not killed by any test. Each changes an
   output of its own unit, and by the RTL's gating the difference never
   reaches an output of the block. For lane 5's word-present term at grid
@@ -249,13 +259,13 @@ Open:
   mutant 24 in run 010 to be spurious.
 - The M8 straps pass within 0.13 um of the other net's stack pads, so the
   deck's M8.S.8 rule (1 um beside an edge of 1 um or more) marks them: 478
-  markers in runs 009 and 011, in a rule that sign-off counts as one that stock
-  blocks break too.
+  markers in runs 009 and 011 (484 in release 1.2's run 016, on the same
+  straps), in a rule that sign-off counts as one that stock blocks break too.
 - Soft placement regions stay off (GPL-0302). Lane 3 and lane 5 lie away
   from one of their banks and the solver fills the east arm (specification,
   section 8.4).
 - The repair stage's buffering path ran in no successful run (swaps
-  sufficed in runs 008 to 015): when swaps cannot mend a miss, the stage
+  sufficed in runs 008 to 016): when swaps cannot mend a miss, the stage
   may still stop on DRT-1231 as in runs 005 to 007.
 - The models' output transitions at 16 fF are up to 9.4 ps shorter than
   the block's at its pins; the model check lists and does not judge them
@@ -343,11 +353,10 @@ of release 1.2 to that database, writes the hand-off views, and runs the
 whole `signoff run signoff/tvu_eco.toml --release` (`SIGNOFF_FLAGS`;
 `--record` writes the figures instead of comparing them) with the
 project's own scripts beside it on the final layout. The flow's stages run
-on 8 threads (`NUM_CORES`), so they repeat exactly. Run 011's call, which
-had release 1.1's stages, sign-off run (41 minutes) and own scripts only,
-took 188 minutes on 8 threads; the ECO stages took 129 minutes and the
-sign-off run 49 minutes in run 015, so a whole call is expected to take
-about 5.5 hours. No such call has yet run with the ECO stages. The base's
+on 8 threads (`NUM_CORES`), so they repeat exactly. Run 016's call took
+284 minutes (release 1.1's stages 125, the ECO stages 114, the views
+5, the sign-off run 40 with the own scripts beside it); run 011's, with
+release 1.1's stages, sign-off run and own scripts only, took 188. The base's
 own configuration, `signoff/tvu.toml`, names release 1.1's final database
 (`build/flow/results/asap7/tvu/base-eco`); its `rebuilt` item now fails,
 since `views/` holds release 1.2's views (release 1.1's are those of commit
