@@ -166,6 +166,13 @@ check-latency                32 passed, 0 failed; SLVT 0.6% of 103,649 cells
 scan-sim                     9 passed, 0 failed (every chain shifted)
 ============================ ==================================================================
 
+After the call, ``signoff run signoff/tvu_eco.toml -j 8 --release --out
+build/signoff/release-bars`` ran once more on the same build from the same
+clone (39 minutes, ``taskset -c 0-7``) and ended ``SIGNOFF PASS tvu-eco:
+31 passed; not applicable: antenna, levels, faults``, with ``lock``,
+``rebuilt`` 5 of 5, ``frozen`` 10 of 10 and ``record`` 17 of 17; the
+clone stayed unchanged.
+
 5. Release 1.1 against release 1.2
 ==================================
 
@@ -207,8 +214,6 @@ the deck's 89 windows are not the same (run 015).
   violations in three series of three attempts (runs 014 and 015).
 * The repair stage's buffering path did not run: two swaps mended the
   only miss.
-* ``make signoff``'s own sign-off run applied the release bars; no second
-  ``signoff run --release`` was made on this build.
 * The open items of release 1.1 stay: mutants 24 and 98 neither killed
   nor proved, the 484 M8.S.8 markers beside the M8 straps, the models'
   output transitions at 16 fF listed and not judged, and the drop with

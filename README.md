@@ -47,7 +47,9 @@ empty build folder, beside the locked limits so that `lock` is judged, the
 flow on 8 threads: it rebuilt release 1.1's routed database (equal to run
 011's byte for byte), applied the ECO stages, wrote the views and ended
 `SIGNOFF PASS tvu-eco: 31 passed; not applicable: antenna, levels, faults`, with the release bars (`record` 17 of 17), every own
-script passing, an empty pending list and the clone unchanged. The views
+script passing, an empty pending list and the clone unchanged; `signoff
+run signoff/tvu_eco.toml -j 8 --release` on that build then ended the
+same. The views
 in `views/` equal those of that build. One of the ECO's own targets is
 missed: every net was routed again (section Release 1.2).
 
