@@ -141,147 +141,15 @@ $(FINAL)/6_final.gds: $(call content,eco-gds,$(FINAL)/6_1_fill.odb $(FINAL_SCRIP
 	$(LAYOUT_ECO) do-6_report do-gds
 
 # ---------------------------------------------------------------------------
-# Release 1.2: the SEGMENTS change as an ECO on the routed base
+# Earlier ECOs
 # ---------------------------------------------------------------------------
 
-# The patched RTL is synthesized from build/eco with the base's settings,
-# and modules whose source is unchanged keep the base's netlist
-# (flow/eco_netlist.py). The cones of the
-# registers whose inputs changed are placed and routed into the base's
-# final database, and the threshold-voltage stage of the base (flow/eco.tcl)
-# then repairs what the whole block misses after extraction.
-PATCH_VARIANT   := $(VARIANT)-segments
-PATCHED         := $(WORK)/results/asap7/tvu/$(PATCH_VARIANT)
-RELEASE_VARIANT := $(PATCH_VARIANT)-eco
-RELEASE         := $(WORK)/results/asap7/tvu/$(RELEASE_VARIANT)
-
-# Cells within this distance, in um, of a new or changed cell lose their
-# nets' wires in the first routing attempt.
-ECO_ROUTE_MARGIN ?= 1.0
-
-LAYOUT_PATCH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/layout.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(PATCH_VARIANT) NUM_CORES=8 \
-	DONT_USE_CELLS='$(DONT_USE)'
-LAYOUT_RELEASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/layout.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(RELEASE_VARIANT) NUM_CORES=8 \
-	DONT_USE_CELLS='$(DONT_USE)'
-
-# Liberty of the cells at SS, for the cone comparison
-CELL_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_*.lib*) \
-	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x34.lib
-
-.PHONY: eco-synth eco-cones eco-patch eco-route eco-extract eco-repair eco-final eco-frozen-list
-
-# The frozen check's exceptions in signoff/tvu_eco.toml, from the patch
-eco-frozen-list:
-	python3 flow/eco_frozen_list.py $(PATCHED)/eco_cones.txt $(PATCHED)/6_0_patch.removed
-
-eco-synth: $(PATCHED)/1_2_yosys.v
-
-$(PATCHED)/1_2_yosys.v: $(call content,eco-synth,$(RTL) $(ECO_PATCHES) design.json flow/config.mk flow/synth.tcl)
-	$(MAKE) --no-print-directory eco-sources
-	cd $(ECO_SRC) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-		DESIGN_CONFIG=flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) FLOW_VARIANT=$(PATCH_VARIANT) NUM_CORES=8 \
-		DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
-	mv $(PATCHED)/1_2_yosys.v $(PATCHED)/1_2_yosys_fresh.v
-	python3 flow/eco_netlist.py $(RESULTS)/1_2_yosys.v $(PATCHED)/1_2_yosys_fresh.v $@ rtl $(ECO_SRC)/rtl
-
-# Both netlists flattened, and the cones of the changed register inputs
-eco-cones: $(PATCHED)/eco_cones.txt
-
-$(PATCHED)/eco_cones.txt: $(call content,eco-cones,$(RESULTS)/1_2_yosys.v $(PATCHED)/1_2_yosys.v flow/eco_cones.py) | $(PATCHED)/1_2_yosys.v
-	for netlist in $(RESULTS)/1_2_yosys.v $(PATCHED)/1_2_yosys.v; do \
-		yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -lib $(lib);) read_verilog $$netlist; \
-			hierarchy -top tvu; setattr -mod -unset keep_hierarchy *; flatten -separator / -noscopeinfo; \
-			write_json $${netlist%.v}_flat.json" || exit 1; \
-	done
-	python3 flow/eco_cones.py $(RESULTS)/1_2_yosys_flat.json $(PATCHED)/1_2_yosys_flat.json $@ $(CELL_LIBS) \
-		| tee $(PATCHED)/eco_cones.log
-	rm -f $(RESULTS)/1_2_yosys_flat.json $(PATCHED)/1_2_yosys_flat.json
-
-eco-patch: $(PATCHED)/6_0_patch.odb
-
-$(PATCHED)/6_0_patch.odb: $(call content,eco-patch,$(FINAL)/6_final.odb $(PATCHED)/eco_cones.txt flow/eco_patch.tcl flow/layout.mk) | $(PATCHED)/eco_cones.txt
-	$(LAYOUT_PATCH) run RUN_SCRIPT=flow/eco_patch.tcl ECO_BASE=$(FINAL) ECO_PATCH=$(PATCHED)/eco_cones.txt \
-		RUN_LOG_NAME_STEM=6_0_patch
-	test -s $@
-	cp $(FINAL)/6_final.sdc $(PATCHED)/6_0_patch.sdc
-
-eco-route: $(PATCHED)/6_1_fill.odb
-
-# Every net is routed again on the kept guides (the first routing's, and
-# the global router's for the listed nets), in one detailed route of the
-# whole block. The incremental stage, which holds the other nets' wires,
-# left violations after three attempts in each of three series (runs 014
-# and 015), so make signoff takes this path, as the plan gives for that
-# case. The incremental attempts stay as make eco-route-attempts.
-$(PATCHED)/6_1_fill.odb: $(call content,eco-route,$(PATCHED)/6_0_patch.odb flow/eco_route.tcl flow/layout.mk) | $(PATCHED)/6_0_patch.odb
-	rm -f $@ $(PATCHED)/6_1_retry_*
-	$(LAYOUT_PATCH) run RUN_SCRIPT=flow/eco_route.tcl ECO_ROUTE_DB=$(PATCHED)/6_0_patch.odb \
-		ECO_CHANGES=$(PATCHED)/6_0_patch.changes ECO_ROUTE_ATTEMPT=all ECO_ROUTE_ALL=1 \
-		ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) RUN_LOG_NAME_STEM=6_1_route_all
-	test -s $@
-
-# Incremental routing of the patch, up to three attempts, each a session
-# of its own: one that leaves violations passes its database and the nets
-# to route again to the next (flow/eco_route.tcl). Writes the same
-# 6_1_fill.odb when an attempt ends clean. Not part of make signoff.
-.PHONY: eco-route-attempts
-eco-route-attempts: | $(PATCHED)/6_0_patch.odb
-	rm -f $(PATCHED)/6_1_fill.odb $(PATCHED)/6_1_retry_*
-	database=$(PATCHED)/6_0_patch.odb; changes=$(PATCHED)/6_0_patch.changes; \
-	for attempt in 1 2 3; do \
-		$(LAYOUT_PATCH) run RUN_SCRIPT=flow/eco_route.tcl ECO_ROUTE_DB=$$database ECO_CHANGES=$$changes \
-			ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_MARGIN=$(ECO_ROUTE_MARGIN) RUN_LOG_NAME_STEM=6_1_route_$$attempt; \
-		test -s $(PATCHED)/6_1_fill.odb && break; \
-		test -s $(PATCHED)/6_1_retry_$$attempt.odb || exit 1; \
-		database=$(PATCHED)/6_1_retry_$$attempt.odb; changes=$(PATCHED)/6_1_retry_$$attempt.changes; \
-	done; \
-	test -s $(PATCHED)/6_1_fill.odb
-
-# Trial: a few buffers on long nets of the sequencer and the handshake,
-# routed by the same stage on release 1.1's final database. Not part of
-# make signoff; the record of its run is in runs/.
-TRIAL_VARIANT := $(VARIANT)-trial
-TRIAL         := $(WORK)/results/asap7/tvu/$(TRIAL_VARIANT)
-LAYOUT_TRIAL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=flow/layout.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(TRIAL_VARIANT) NUM_CORES=8 \
-	DONT_USE_CELLS='$(DONT_USE)'
-
-.PHONY: eco-trial
-eco-trial: | $(FINAL)/6_final.gds
-	rm -f $(TRIAL)/6_1_fill.odb $(TRIAL)/6_1_retry_*
-	$(LAYOUT_TRIAL) run RUN_SCRIPT=flow/eco_trial.tcl ECO_SOURCE=$(FINAL) RUN_LOG_NAME_STEM=6_0_trial
-	database=$(TRIAL)/6_0_trial.odb; changes=$(TRIAL)/eco_changes.txt; \
-	for attempt in 1 2 3; do \
-		$(LAYOUT_TRIAL) run RUN_SCRIPT=flow/eco_route.tcl ECO_ROUTE_DB=$$database ECO_CHANGES=$$changes \
-			ECO_ROUTE_ATTEMPT=$$attempt RUN_LOG_NAME_STEM=6_1_route_$$attempt; \
-		test -s $(TRIAL)/6_1_fill.odb && break; \
-		test -s $(TRIAL)/6_1_retry_$$attempt.odb || exit 1; \
-		database=$(TRIAL)/6_1_retry_$$attempt.odb; changes=$(TRIAL)/6_1_retry_$$attempt.changes; \
-	done
-	test -s $(TRIAL)/6_1_fill.odb
-
-# Extraction and the final database of the patch, for the repair stage
-eco-extract: $(PATCHED)/6_final.odb
-
-$(PATCHED)/6_final.odb: $(call content,eco-extract,$(PATCHED)/6_1_fill.odb $(FINAL_SCRIPTS)) | $(PATCHED)/6_1_fill.odb
-	cp $(PATCHED)/6_1_fill.sdc $(PATCHED)/6_final.sdc
-	$(LAYOUT_PATCH) do-6_report
-
-# The whole block timed again with extracted parasitics: swaps first,
-# buffers next
-eco-repair: $(RELEASE)/6_1_fill.odb
-
-$(RELEASE)/6_1_fill.odb: $(call content,eco-repair,$(PATCHED)/6_final.odb $(PATCHED)/6_final.spef flow/eco.tcl flow/layout.mk) | $(PATCHED)/6_final.odb
-	$(LAYOUT_RELEASE) run RUN_SCRIPT=flow/eco.tcl ECO_SOURCE=$(PATCHED) RUN_LOG_NAME_STEM=6_0_eco
-	test -s $@
-
-eco-final: $(RELEASE)/6_final.gds
-
-$(RELEASE)/6_final.gds: $(call content,eco-final,$(RELEASE)/6_1_fill.odb $(FINAL_SCRIPTS)) | $(RELEASE)/6_1_fill.odb
-	cp $(RELEASE)/6_1_fill.sdc $(RELEASE)/6_final.sdc
-	$(LAYOUT_RELEASE) do-6_report do-gds
+# Release 1.2 was laid out as a functional ECO on the routed database of
+# release 1.1 (eco/*.patch on release 1.1's sources, flow/eco_cones.py,
+# eco_netlist.py, eco_patch.tcl, eco_route.tcl, eco_trial.tcl and
+# eco_frozen_list.py, scripts/eco_picture.py, signoff/tvu_eco.toml). The
+# sources now hold those patches, so these files run at commit c666871 and
+# are not part of the build or CI here.
 
 # ---------------------------------------------------------------------------
 # Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC
@@ -289,9 +157,8 @@ $(RELEASE)/6_final.gds: $(call content,eco-final,$(RELEASE)/6_1_fill.odb $(FINAL
 
 VIEWS := build/views
 
-# Views, pictures and the project's own checks read release 1.2's final
-# database. HANDOFF=$(FINAL) points them at release 1.1's.
-HANDOFF ?= $(RELEASE)
+# Views, pictures and the project's own checks read the final database.
+HANDOFF ?= $(FINAL)
 
 .PHONY: views check-lef
 
@@ -405,23 +272,17 @@ function:
 early: place
 	signoff run signoff/tvu.toml --early $(RESULTS)/3_3_place_gp.odb -j 8 --out $(SIGNOFF_OUT)/early
 
-# The base's and release 1.2's function checks side by side
+# The function checks, with their log kept for CI
 .PHONY: functions
-functions: eco-sources
+functions:
 	mkdir -p $(SIGNOFF_OUT)
-	status=0; \
-	signoff run signoff/tvu.toml --only lock,design,bench,coverage,mutants -j 7 --out $(SIGNOFF_OUT)/function \
-		> $(SIGNOFF_OUT)/function.log 2>&1 & base=$$!; \
-	signoff run signoff/tvu_eco.toml --only lock,design,bench,coverage,mutants -j 7 --out $(SIGNOFF_OUT)/eco-function \
-		> $(SIGNOFF_OUT)/eco-function.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat $(SIGNOFF_OUT)/function.log $(SIGNOFF_OUT)/eco-function.log; \
-	exit $$status
+	signoff run signoff/tvu.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function \
+		> $(SIGNOFF_OUT)/function.log 2>&1; \
+	status=$$?; cat $(SIGNOFF_OUT)/function.log; exit $$status
 
 # The function checks run beside the flow to global placement, as a second
 # make of their own: the flow's stages must not run side by side.
-ci: model cases-current unit reset-sim eco-cases-current eco-model eco-unit eco-reset-sim
+ci: model cases-current unit reset-sim
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory functions > $(SIGNOFF_OUT)/functions.log 2>&1 & functions=$$!; \
 	status=0; \
@@ -430,50 +291,6 @@ ci: model cases-current unit reset-sim eco-cases-current eco-model eco-unit eco-
 	cat $(SIGNOFF_OUT)/functions.log; \
 	exit $$status
 	$(MAKE) --no-print-directory check-floorplan check-latency scan-sim
-
-# ---------------------------------------------------------------------------
-# Release 1.2 sources: the base's RTL, benches and model with eco/ applied
-# ---------------------------------------------------------------------------
-
-# The base's files stay as they are, so that its routed database rebuilds
-# from them. The patched copies live in the build folder, and eco/design.json
-# names them.
-ECO_SRC     := build/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco-sources eco-cases-current eco-model eco-unit eco-reset-sim eco-function
-
-# The copy also holds the base's design file and a link to the flow, so
-# that the scripts and the synthesis run inside it as they do at the root.
-eco-sources:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests scripts design.json $(ECO_SRC)/
-	ln -s $(CURDIR)/flow $(ECO_SRC)/flow
-	for patch in $(ECO_PATCHES); do \
-		patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-
-# Release 1.2's committed cases must be what its patched generator writes,
-# and the base's cases must stay as they are.
-eco-cases-current: eco-sources
-	cp $(ECO_SRC)/model/cases.txt $(ECO_SRC)/cases.patched.txt
-	rm -rf $(ECO_SRC)/tests/cases/segments_*
-	cd $(ECO_SRC) && python3 model/gen_cases.py > /dev/null
-	diff -r tests/cases $(ECO_SRC)/tests/cases
-	diff $(ECO_SRC)/cases.patched.txt $(ECO_SRC)/model/cases.txt
-
-eco-model: eco-sources
-	cd $(ECO_SRC) && python3 model/test_model.py
-
-eco-unit: eco-sources
-	bash $(ECO_SRC)/scripts/unit.sh
-
-eco-reset-sim: eco-sources
-	bash $(ECO_SRC)/scripts/reset_sim.sh
-
-eco-function: eco-sources
-	signoff run signoff/tvu_eco.toml --only lock,design,bench,coverage,mutants -j 7 --out $(SIGNOFF_OUT)/eco-function
 
 # ---------------------------------------------------------------------------
 # Reset and scan simulations
@@ -533,12 +350,11 @@ SIGNOFF_FLAGS ?= --release
 # One make call a stage, so that each stage sees the digests of what the
 # stage before it built.
 signoff:
-	for stage in synth floorplan place resize cts grt route final gds eco eco-gds \
-			eco-synth eco-cones eco-patch eco-route eco-extract eco-repair eco-final views; do \
+	for stage in synth floorplan place resize cts grt route final gds eco eco-gds views; do \
 		$(MAKE) --no-print-directory $$stage || exit 1; \
 	done
 	status=0; \
-	signoff run signoff/tvu_eco.toml -j 8 $(SIGNOFF_FLAGS) > build/signoff_run.log 2>&1 & run=$$!; \
+	signoff run signoff/tvu.toml -j 8 $(SIGNOFF_FLAGS) > build/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory own-checks > build/own_checks.log 2>&1 || status=1; \
 	wait $$run || status=1; \
 	cat build/own_checks.log build/signoff_run.log; \
@@ -549,7 +365,7 @@ signoff:
 # the utilization, and on the final one.
 own-checks:
 	status=0; \
-	for target in check-floorplan check-floorplan-final eco-reset-sim check-lef check-views lane-table hold-buffers; do \
+	for target in check-floorplan check-floorplan-final reset-sim check-lef check-views lane-table hold-buffers; do \
 		$(MAKE) --no-print-directory $$target || { echo "own-checks: $$target failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory check-latency NETLIST_DB=$(HANDOFF)/6_final.odb || { echo "own-checks: check-latency failed"; status=1; }; \
@@ -560,7 +376,7 @@ own-checks:
 # Layout and placement pictures (generated, committed)
 # ---------------------------------------------------------------------------
 
-.PHONY: picture placement-picture grid-picture eco-picture
+.PHONY: picture placement-picture grid-picture
 
 picture:
 	$${PYTHON_EXE:-python3} scripts/picture.py $(HANDOFF)/6_final.gds doc/images/routed.png
@@ -571,11 +387,6 @@ GRID_DETAIL ?= 0 40 30 60
 grid-picture:
 	$${PYTHON_EXE:-python3} scripts/grid_picture.py $(HANDOFF)/6_final.gds \
 		doc/images/grid.png doc/images/grid_detail.png $(GRID_DETAIL)
-
-# Cells added and removed by release 1.2, on release 1.1's layout
-eco-picture:
-	openroad -python -no_splash scripts/eco_picture.py $(FINAL)/6_final.odb \
-		$(RELEASE)/6_final.odb doc/images/eco.png
 
 placement-picture:
 	openroad -python -no_splash scripts/placement_picture.py $(RESULTS)/3_place.odb doc/images/placed.png

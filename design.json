@@ -35,16 +35,17 @@
     "plusargs": [
       "+test=workload +timing",
       "+test=splits +timing",
-      "+test=cases +cases=limits,tags +timing",
+      "+test=cases +cases=limits,tags,segments_split2,segments_split0 +timing",
       "+test=backpressure +case=splits3 +seed=2",
-      "+test=core_reset +case=small +second_case=splits1 +seed=3",
+      "+test=core_reset +case=splits1 +second_case=small +seed=3",
       "+test=apb_reset +case=splits3 +seed=4",
       "+test=resets +case=small +seed=5",
       "+test=registers +seed=6",
       "+test=random +case=small +seed=7",
       "+test=random +case=tags +seed=8",
       "+test=random +case=reuse +seed=9",
-      "+test=pose_reset +case=pose_reset +seed=10"
+      "+test=pose_reset +case=pose_reset +seed=10",
+      "+test=apb_setup_in_reset +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

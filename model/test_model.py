@@ -208,6 +208,91 @@ def test_track():
 
 
 # ---------------------------------------------------------------------------
+# Segment counters
+# ---------------------------------------------------------------------------
+
+def line_track(pattern):
+    # Outliers carry a stored flag, so that pass one solves on the inliers alone.
+    point = (0.5, 0.25, 4.0)
+    observations = {}
+    for slot, letter in enumerate(pattern):
+        if letter == '.':
+            continue
+        shift = 0.2 * slot
+        pose = [1 << 14, 0, 0, int(-shift * 16384), 0, 1 << 14, 0, 0, 0, 0, 1 << 14, 0]
+        u = round((point[0] - shift) / point[2] * 16384)
+        v = round(point[1] / point[2] * 16384)
+        if letter == 'o':
+            observations[slot] = (pose, u + 300, v, 1)
+        else:
+            observations[slot] = (pose, u, v, 0)
+    return observations
+
+
+def count_track(pattern, split, start=(0, 0)):
+    counters = model.Counters()
+    counters.count('tracks_split', start[0])
+    counters.count('segments_dropped', start[1])
+    words, poses = track_words(line_track(pattern), 4)
+    records, new_words = model.verify_track(words, poses, 4, (0x148, 0x100, split), lanes=SIZE, counters=counters)
+    return counters['tracks_split'], counters['segments_dropped'], len(records)
+
+
+def test_counters():
+    cases = [
+        ('iiooii..', 2, (1, 2, 0)),      # both segments dropped in pass one
+        ('iiooii..', 0, (0, 0, 1)),
+        ('iiooii..', 3, (0, 0, 1)),
+        ('iiioiiii', 1, (1, 0, 2)),
+        ('iiioiiii', 2, (0, 0, 1)),
+        ('ioooiiii', 2, (1, 1, 1)),      # segment A of one inlier dropped
+        ('iiiooioo', 2, (1, 1, 1)),      # segment B of one inlier dropped
+        ('iio.oiii', 2, (1, 1, 1)),      # absent slot inside the run
+        ('ii......', 2, (0, 1, 0)),
+        ('ii....oo', 0, (0, 1, 0)),      # SPLIT = 0 drops segment A alone
+        ('oooo....', 1, (0, 0, 0)),      # no inlier, no segment
+        ('........', 1, (0, 0, 0)),
+    ]
+    for pattern, split, expected in cases:
+        result = count_track(pattern, split)
+        check('counters %s/%d' % (pattern, split), result == expected, str(result))
+
+    check('counters wrap', count_track('iiooii..', 2, (0xFFFF, 0xFFFF)) == (0, 1, 0))
+
+    # Segment A passes gate one against the point of all inliers, and its own
+    # point in pass two moves one member out of the gate.
+    observations = line_track('iiiooiii')
+    for slot, offset in ((1, 100), (2, -60)):
+        pose, u, v, flag = observations[slot]
+        observations[slot] = (pose, u + offset, v, flag)
+    words, poses = track_words(observations, 4)
+    counters = model.Counters()
+    stats = {}
+    records, new_words = model.verify_track(words, poses, 4, (0x148, 0x100, 2), lanes=SIZE, stats=stats,
+                                            counters=counters)
+    check('counters pass two', (counters['tracks_split'], counters['segments_dropped'], len(records)) == (1, 1, 1)
+          and stats.get('drop2') == 1 and 'drop1' not in stats, str((counters.values, stats)))
+
+    # Every segment with an inlier after the first gate gives a record or is dropped.
+    rng = random.Random(17)
+    for _ in range(200):
+        pattern = ''.join(rng.choice('iiio.') for _ in range(SIZE))
+        split = rng.randrange(4)
+        observations = line_track(pattern)
+        for slot in observations:
+            pose, u, v, flag = observations[slot]
+            observations[slot] = (pose, u + rng.randrange(-40, 41), v, flag)
+        words, poses = track_words(observations, 4)
+        cfg = (0x148, 0x100, split)
+        lanes_read, present, result, outlier = model.pass_one(words, poses, 4, cfg, SIZE)
+        segment_a, segment_b = model.split_segments(present, outlier, split)
+        counters = model.Counters()
+        records, new_words = model.verify_track(words, poses, 4, cfg, lanes=SIZE, counters=counters)
+        entered = (1 if segment_a else 0) + (1 if segment_b else 0)
+        check('counters balance %s/%d' % (pattern, split), entered == len(records) + counters['segments_dropped'])
+
+
+# ---------------------------------------------------------------------------
 # Banks and pairing
 # ---------------------------------------------------------------------------
 
@@ -223,6 +308,11 @@ def test_window():
     kinds = [event[0] for event in verifier.events]
     check('pairing', kinds == ['drop_pose', 'window', 'drop_frame', 'drop_pose', 'drop_frame', 'window'], str(kinds))
     check('pairing tags', [window[0] for window in verifier.windows] == [3, 10])
+    check('pairing status', verifier.read(model.ADDR_STATUS) == 0x00020201, '%08x' % verifier.read(model.ADDR_STATUS))
+    check('counts', verifier.read(model.ADDR_COUNTS) == 0x00000002)
+    check('segments empty', verifier.read(model.ADDR_SEGMENTS) == 0 and verifier.segments_after == [0, 0])
+    check('id', verifier.read(model.ADDR_ID) == 0x54560602 and verifier.read(model.ADDR_ID | 3) == 0x54560602)
+    check('unmapped', verifier.read(0x01C) is None and verifier.read(0xFFC) is None)
     check('window cycles', model.WINDOW_CYCLES == 18664)
     check('record cycle', model.record_cycle(100, 2, 1) == 100 + 4 + 144 + 297 + 2)
 
@@ -237,6 +327,7 @@ def main():
     test_gate()
     test_segments()
     test_track()
+    test_counters()
     test_window()
     print('%d passed, %d failed' % (results['passed'], results['failed']))
     return 1 if results['failed'] else 0

@@ -321,12 +321,16 @@ def pass_one(words, poses, m, cfg, lanes=LANES):
     return lanes_read, present, result, gate_lanes(lanes_read, present, result, cfg)
 
 
-def verify_track(words, poses, m, cfg, lanes=LANES, track=0, tag=0, stats=None):
+def verify_track(words, poses, m, cfg, lanes=LANES, track=0, tag=0, stats=None, counters=None):
     thresh, min_depth, split = cfg
     lanes_read, present, result, outlier = pass_one(words, poses, m, cfg, lanes)
 
     # truncation, split and drop
     segment_a, segment_b = split_segments(present, outlier, split)
+    if counters is not None:
+        # segment B holds inliers exactly when some run qualifies
+        counters.count('tracks_split', 1 if segment_b else 0)
+        counters.count('segments_dropped', sum(1 for segment in (segment_a, segment_b) if 0 < len(segment) < 3))
     if stats is not None:
         if present and not result[0]:
             stats['singular'] = stats.get('singular', 0) + 1
@@ -353,8 +357,11 @@ def verify_track(words, poses, m, cfg, lanes=LANES, track=0, tag=0, stats=None):
             stats[key] = stats.get(key, 0) + 1
         if len(members) >= 3:
             kept.append((kind, members, x, y, z))
-        elif segment and stats is not None:
-            stats['drop2'] = stats.get('drop2', 0) + 1
+        elif segment:
+            if stats is not None:
+                stats['drop2'] = stats.get('drop2', 0) + 1
+            if counters is not None:
+                counters.count('segments_dropped', 1)
 
     # records
     records = []
@@ -410,6 +417,42 @@ def first_window_start(release, frame_beats, pose_beats=4):
 
 
 # ---------------------------------------------------------------------------
+# Core counters and registers
+# ---------------------------------------------------------------------------
+
+REVISION = 2
+ID_VALUE = (0x5456 << 16) | (LANES << 8) | REVISION
+
+ADDR_ID = 0x000
+ADDR_THRESH = 0x004
+ADDR_MIN_DEPTH = 0x008
+ADDR_SPLIT = 0x00C
+ADDR_STATUS = 0x010
+ADDR_COUNTS = 0x014
+ADDR_SEGMENTS = 0x018
+
+
+class Counters:
+
+    WIDTH = 16
+
+    def __init__(self):
+        self.values = {'windows': 0, 'records': 0, 'tracks_split': 0, 'segments_dropped': 0}
+
+    def count(self, name, amount):
+        self.values[name] = (self.values[name] + amount) & ((1 << self.WIDTH) - 1)
+
+    def __getitem__(self, name):
+        return self.values[name]
+
+    def counts(self):
+        return (self['records'] << 16) | self['windows']
+
+    def segments(self):
+        return (self['segments_dropped'] << 16) | self['tracks_split']
+
+
+# ---------------------------------------------------------------------------
 # Window and sequence
 # ---------------------------------------------------------------------------
 
@@ -426,6 +469,10 @@ class Verifier:
         self.poses_dropped = 0
         self.windows = []
         self.stats = {}
+        self.counters = Counters()
+        self.segments_after = []
+        self.frame_waiting = False
+        self.pose_waiting = False
 
     def receive(self, observations):
         bank = self.banks[self.m]
@@ -439,12 +486,33 @@ class Verifier:
             words = [bank[track] for bank in self.banks]
             track_records, new_words = verify_track(
                 words, self.poses, self.m, self.cfg, self.lanes,
-                track=track, tag=tag, stats=self.stats)
+                track=track, tag=tag, stats=self.stats, counters=self.counters)
             records.extend(track_records)
             for index, word in enumerate(new_words):
                 if index != self.m:
                     self.banks[index][track] = word
+        self.counters.count('records', len(records))
+        self.counters.count('windows', 1)
+        self.segments_after.append(self.counters.segments())
         return records
+
+    # Register values once the core is idle and the handshake has carried its status
+    def read(self, address):
+        word = (address >> 2) & 0x3FF
+        thresh, min_depth, split = self.cfg
+        status = 1 | (self.frame_waiting << 2) | (self.pose_waiting << 3)
+        status |= ((self.frames_dropped & 0xFF) << 8) | ((self.poses_dropped & 0xFF) << 16)
+        values = {
+            ADDR_ID >> 2: ID_VALUE,
+            ADDR_THRESH >> 2: thresh & 0xFFFF,
+            ADDR_MIN_DEPTH >> 2: min_depth & 0xFFFF,
+            ADDR_SPLIT >> 2: split & 0x7,
+            ADDR_STATUS >> 2: status,
+            ADDR_COUNTS >> 2: self.counters.counts(),
+            ADDR_SEGMENTS >> 2: self.counters.segments(),
+        }
+        # None stands for an access that completes with apb_pslverr
+        return values.get(word)
 
     def run(self, frames, poses):
         # frames: (observations, tag) with observations (track, u, v); poses: (entries, tag)
@@ -479,4 +547,6 @@ class Verifier:
             if frame_index < len(frames):
                 self.receive(frames[frame_index][0])
         self.events = events
+        self.frame_waiting = frame_index < len(frames)
+        self.pose_waiting = pose_index < len(poses)
         return records

@@ -67,9 +67,9 @@ module tvu #(
   // -------------------------------------------------------------------------
 
   wire [34:0] apb_cfg;
-  wire [55:0] apb_status;
+  wire [87:0] apb_status;
   wire        apb_status_load;
-  wire [55:0] core_status;
+  wire [87:0] core_status;
   wire        cfg_valid;
   wire [34:0] cfg_shadow;
 

@@ -18,7 +18,7 @@ module tvu_apb #(
     output        apb_pslverr,
 
     output [34:0] cfg_word,
-    input  [55:0] status_word,
+    input  [87:0] status_word,
     input         status_load
 );
 
@@ -32,13 +32,14 @@ module tvu_apb #(
     localparam [9:0] WORD_SPLIT     = 10'd3;
     localparam [9:0] WORD_STATUS    = 10'd4;
     localparam [9:0] WORD_COUNTS    = 10'd5;
+    localparam [9:0] WORD_SEGMENTS  = 10'd6;
 
-    localparam [31:0] ID_VALUE = {16'h5456, LANES[7:0], 8'h01};
+    localparam [31:0] ID_VALUE = {16'h5456, LANES[7:0], 8'h02};
 
     reg [15:0] thresh;
     reg [15:0] min_depth;
     reg [2:0]  split;
-    reg [55:0] image;
+    reg [87:0] image;
 
     // -----------------------------------------------------------------------
     // Decode
@@ -54,9 +55,10 @@ module tvu_apb #(
     wire hit_split     = (word == WORD_SPLIT);
     wire hit_status    = (word == WORD_STATUS);
     wire hit_counts    = (word == WORD_COUNTS);
+    wire hit_segments  = (word == WORD_SEGMENTS);
 
     wire writable = hit_thresh | hit_min_depth | hit_split;
-    wire readable = writable | hit_id | hit_status | hit_counts;
+    wire readable = writable | hit_id | hit_status | hit_counts | hit_segments;
     wire error    = apb_pwrite ? ~writable : ~readable;
 
     reg [31:0] read_value;
@@ -69,6 +71,7 @@ module tvu_apb #(
             hit_split:     read_value = {29'd0, split};
             hit_status:    read_value = {8'd0, image[23:8], 4'd0, image[3:0]};
             hit_counts:    read_value = image[55:24];
+            hit_segments:  read_value = image[87:56];
             default:       read_value = 32'd0;
         endcase
     end
@@ -78,9 +81,14 @@ module tvu_apb #(
 
     // The setup phase can fall in the last reset cycle, so these two
     // registers take no reset and the writes are decoded in the access phase.
+    // They load the response in the cycle that ends the setup phase, and in
+    // each access-phase cycle that the APB reset holds waiting, so that a
+    // transfer set up during the reset completes with the reset values.
+    wire respond = setup | (access & rst);
+
     always @(posedge pclk) begin
-        prdata_q  <= (setup & ~apb_pwrite & ~error) ? read_value : 32'd0;
-        pslverr_q <= setup & error;
+        prdata_q  <= (respond & ~apb_pwrite & ~error) ? read_value : 32'd0;
+        pslverr_q <= respond & error;
     end
 
     wire write_thresh    = access & apb_pwrite & hit_thresh;
@@ -108,7 +116,7 @@ module tvu_apb #(
 
     always @(posedge pclk) begin
         if (rst)
-            image <= 56'd0;
+            image <= 88'd0;
         else if (status_load)
             image <= status_word;
     end

@@ -6,12 +6,12 @@ module tvu_cfg_sync (
     input         pclk,
     input         prst,
     input  [34:0] p_cfg,
-    output [55:0] p_status,
+    output [87:0] p_status,
     output        p_status_load,
 
     input         clk,
     input         crst,
-    input  [55:0] c_status,
+    input  [87:0] c_status,
     output        c_cfg_valid,
     output [34:0] c_cfg
 );
@@ -75,7 +75,7 @@ module tvu_cfg_sync (
     // -----------------------------------------------------------------------
 
     reg [34:0] shadow;
-    reg [55:0] holding;
+    reg [87:0] holding;
     reg        valid_q;
 
     wire take = req_sync & ~ack;

@@ -47,7 +47,7 @@ module tvu_seq #(
   output reg [127:0]     rec_data,
   input      [4:0]       fifo_free,
 
-  output     [55:0]      status
+  output     [87:0]      status
 );
 
   // Grid phases, counted from the grid point of the track in the stage named
@@ -129,6 +129,8 @@ module tvu_seq #(
   reg  [7:0] poses_dropped;
   reg [15:0] windows;
   reg [15:0] records;
+  reg [15:0] tracks_split;
+  reg [15:0] segments_dropped;
 
   reg  [6:0] phase;
   reg        at_present;
@@ -333,6 +335,8 @@ module tvu_seq #(
   reg     earlier_run;
   reg     later_run;
   reg     any_run;
+  reg     short_a;
+  reg     short_b;
 
   // run length thresholds from the present pattern
   always @* begin
@@ -375,6 +379,8 @@ module tvu_seq #(
       segment_b[slot] = inlier[slot] & any_run & ~later_run;
       later_run       = later_run | after_run[slot];
     end
+    short_a = |segment_a & population(segment_a) < 4'd3;
+    short_b = |segment_b & population(segment_b) < 4'd3;
     if (population(segment_a) < 4'd3)
       segment_a = {LANES{1'b0}};
     if (population(segment_b) < 4'd3)
@@ -513,10 +519,37 @@ module tvu_seq #(
   end
 
   // -------------------------------------------------------------------------
+  // Segment counters
+  // -------------------------------------------------------------------------
+
+  // A segment that leaves pass one with inliers and keeps fewer than three
+  // members after gate two gives no record.
+  wire       entered_a = |held_a[LANES*4-1:LANES*3];
+  wire       entered_b = |held_b[LANES*4-1:LANES*3];
+  wire       pass_one  = at_segment & stage_valid[1];
+  wire       pass_two  = at_keep & stage_valid[4];
+  wire [1:0] dropped_one = {1'b0, short_a} + {1'b0, short_b};
+  wire [1:0] dropped_two = {1'b0, entered_a & count_a < 4'd3} + {1'b0, entered_b & count_b < 4'd3};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      tracks_split     <= 16'd0;
+      segments_dropped <= 16'd0;
+    end else begin
+      if (pass_one) begin
+        tracks_split     <= tracks_split + {15'd0, any_run};
+        segments_dropped <= segments_dropped + {14'd0, dropped_one};
+      end
+      if (pass_two)
+        segments_dropped <= segments_dropped + {14'd0, dropped_two};
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Status
   // -------------------------------------------------------------------------
 
-  assign status = {records, windows, poses_dropped, frames_dropped,
+  assign status = {segments_dropped, tracks_split, records, windows, poses_dropped, frames_dropped,
                    4'd0, pose_waiting, frame_waiting, running, cfg_valid};
 
 endmodule

@@ -44,9 +44,13 @@ build_and_run tvu_io -- rtl/tvu_obs_in.v rtl/tvu_pose_in.v rtl/tvu_bank.v rtl/tv
 io=$!
 build_and_run tvu_cfg_sync -- rtl/tvu_cfg_sync.v rtl/tvu_apb.v rtl/tvu_sync.v &
 cfg=$!
+build_and_run tvu_segments -- rtl/tvu_sync.v rtl/tvu_reset_sync.v rtl/tvu_clock_gate.v rtl/tvu_sram.v \
+    rtl/tvu_bank.v rtl/tvu_mul18.v rtl/tvu_lane.v rtl/tvu_tree.v rtl/tvu_recip.v rtl/tvu_solver.v rtl/tvu_seq.v \
+    rtl/tvu_out.v rtl/tvu_obs_in.v rtl/tvu_pose_in.v rtl/tvu_apb.v rtl/tvu_cfg_sync.v rtl/tvu.v $cell $sram &
+segments=$!
 
 status=0
-for job in $solver $lane $tree $io $cfg; do
+for job in $solver $lane $tree $io $cfg $segments; do
     wait $job || status=1
 done
 exit $status

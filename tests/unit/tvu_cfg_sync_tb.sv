@@ -17,9 +17,9 @@ module tvu_cfg_sync_tb;
 
     // A check whose name is given by +mutate= compares against a wrong
     // expected value, to show that the check can fail.
-    task automatic check(input string name, input logic [63:0] actual, input logic [63:0] expected);
+    task automatic check(input string name, input logic [87:0] actual, input logic [87:0] expected);
         if (name == mutate)
-            expected = expected ^ 64'd1;
+            expected = expected ^ 88'd1;
         if (actual === expected) begin
             passed++;
         end else begin
@@ -62,8 +62,8 @@ module tvu_cfg_sync_tb;
     logic        prst = 1'b1;
     logic        crst = 1'b1;
     logic [34:0] p_cfg;
-    logic [55:0] c_status;
-    wire  [55:0] p_status;
+    logic [87:0] c_status;
+    wire  [87:0] p_status;
     wire         p_status_load;
     wire         c_cfg_valid;
     wire  [34:0] c_cfg;
@@ -114,11 +114,11 @@ module tvu_cfg_sync_tb;
         return word == cfg_of(word[15:0]);
     endfunction
 
-    function automatic logic [55:0] status_of(input logic [15:0] k);
-        return {k, ~k, k[7:0] ^ 8'h5A, k[15:8], 4'd0, k[3:0]};
+    function automatic logic [87:0] status_of(input logic [15:0] k);
+        return {k ^ 16'hC3A5, {k[7:0], k[15:8]}, k, ~k, k[7:0] ^ 8'h5A, k[15:8], 4'd0, k[3:0]};
     endfunction
 
-    function automatic logic status_coherent(input logic [55:0] word);
+    function automatic logic status_coherent(input logic [87:0] word);
         return word == status_of(word[55:40]);
     endfunction
 
@@ -157,7 +157,7 @@ module tvu_cfg_sync_tb;
     realtime status_margin = 1.0e9;
 
     logic [34:0] cfg_hold_seen;
-    logic [55:0] holding_seen;
+    logic [87:0] holding_seen;
 
     // cfg_hold changes only at pclk edges and holding only at clk edges
     always @(posedge pclk) begin
@@ -209,7 +209,7 @@ module tvu_cfg_sync_tb;
             check("load.status_coherent", status_coherent(p_status), 1);
         end
         if (!prst)
-            check("apb.image_coherent", apb.image == 56'd0 || status_coherent(apb.image), 1);
+            check("apb.image_coherent", apb.image == 88'd0 || status_coherent(apb.image), 1);
     end
 
     // -----------------------------------------------------------------------

@@ -818,7 +818,7 @@ module tvu_io_tb;
     wire         a_pready;
     wire         a_pslverr;
     wire  [34:0] a_cfg_word;
-    logic [55:0] a_status_word = '0;
+    logic [87:0] a_status_word = '0;
     logic        a_status_load = 1'b0;
 
     tvu_apb apb (
@@ -878,7 +878,7 @@ module tvu_io_tb;
         logic [15:0] thresh;
         logic [15:0] depth;
         logic [2:0]  split;
-        logic [55:0] status;
+        logic [87:0] status;
         a_rst = 1'b1;
         @(negedge clk);
         check("apb.pready_in_reset", a_pready, 0);
@@ -891,13 +891,14 @@ module tvu_io_tb;
         a_rst = 1'b0;
 
         // reset values
-        apb_read(12'h000, 32'h54560801, 0);
+        apb_read(12'h000, 32'h54560802, 0);
         apb_read(12'h004, 32'h00000148, 0);
         apb_read(12'h008, 32'h00000100, 0);
         apb_read(12'h00C, 32'h00000002, 0);
         apb_read(12'h010, 32'h00000000, 0);
         apb_read(12'h014, 32'h00000000, 0);
-        apb_read(12'h003, 32'h54560801, 0);
+        apb_read(12'h018, 32'h00000000, 0);
+        apb_read(12'h003, 32'h54560802, 0);
         check("apb.cfg_reset", a_cfg_word, {3'd2, 16'h0100, 16'h0148});
 
         // errors change nothing
@@ -905,8 +906,12 @@ module tvu_io_tb;
         apb_write(12'h010, 32'hFFFFFFFF, 1);
         apb_write(12'h014, 32'hFFFFFFFF, 1);
         apb_write(12'h018, 32'hFFFFFFFF, 1);
+        apb_write(12'h01B, 32'hFFFFFFFF, 1);
+        apb_write(12'h01C, 32'hFFFFFFFF, 1);
         apb_write(12'h404, 32'hFFFFFFFF, 1);
-        apb_read(12'h018, 32'd0, 1);
+        apb_read(12'h018, 32'd0, 0);
+        apb_read(12'h01C, 32'd0, 1);
+        apb_read(12'h418, 32'd0, 1);
         apb_read(12'hFFC, 32'd0, 1);
         apb_read(12'h104, 32'd0, 1);
         check("apb.cfg_after_errors", a_cfg_word, {3'd2, 16'h0100, 16'h0148});
@@ -930,17 +935,18 @@ module tvu_io_tb;
                 5: apb_read(12'h00C, {29'd0, split}, 0);
                 6: begin
                     @(negedge clk);
-                    status = {$urandom, $urandom};
+                    status = {$urandom, $urandom, $urandom};
                     status[7:4] = 4'd0;
                     a_status_word = status;
                     a_status_load = 1'b1;
                     @(negedge clk);
                     a_status_load = 1'b0;
-                    a_status_word = {$urandom, $urandom};
+                    a_status_word = {$urandom, $urandom, $urandom};
                 end
                 default: begin
                     apb_read(12'h010, {8'd0, status[23:0]}, 0);
                     apb_read(12'h014, status[55:24], 0);
+                    apb_read(12'h018 | 12'($urandom_range(3)), status[87:56], 0);
                 end
             endcase
             check("apb.cfg_word", a_cfg_word, {split, depth, thresh});
@@ -952,6 +958,7 @@ module tvu_io_tb;
         @(negedge clk);
         a_rst = 1'b0;
         apb_read(12'h010, 32'd0, 0);
+        apb_read(12'h018, 32'd0, 0);
         check("apb.cfg_after_reset", a_cfg_word, {3'd2, 16'h0100, 16'h0148});
     endtask
 
