@@ -83,7 +83,10 @@ Event                       Outcome
                             start. Status reads return zero until the first
                             handshake after the reset completes.
 both                        Both of the above. No window starts until the
-                            core holds a configuration copy.
+                            core holds a configuration copy. When ``rst_n``
+                            ends before ``apb_reset`` acts, the copy can hold
+                            the registers from before the reset until a
+                            handshake brings the reset values.
 =========================== ==================================================
 
 While ``core_reset`` is asserted, ``obs_ready``, ``pose_ready`` and
@@ -162,7 +165,10 @@ A frame end closes the frame. From the transfer of a frame end until its
 window starts (or the frame is dropped), ``obs_ready`` is low, except that
 ``obs_ready`` can stay high for the cycle right after the frame end. A beat
 accepted in that cycle is held and written to the new incoming bank once the
-window has started. An empty frame (a frame end with no observation before
+window has started. When the frame is dropped instead, the held beat goes
+into the next frame after the sweep. A frame end taken in that cycle closes
+the next frame, with no observation, once the window has started. An empty
+frame (a frame end with no observation before
 it) is legal.
 
 3.2 Pose beat
@@ -219,14 +225,16 @@ within a window, and segment A before segment B of a track.
 A frame and a pose are paired by their tags. A window starts in the first
 cycle in which all of the following hold:
 
-* a frame is waiting (its frame end has been accepted),
-* a pose is waiting with the same tag,
+* a frame is waiting, from the fifth cycle after the cycle in which its frame
+  end transfers,
+* a pose is waiting with the same tag, from the fifth cycle after the cycle in
+  which its last beat transfers,
 * the previous window has finished,
 * the core holds a configuration copy (section 6.3),
 * no bank clear is running.
 
 When a frame and a pose are both waiting with different tags, the older one
-is dropped. With ``d = (pose tag - frame tag) mod 16``, the frame is dropped
+is dropped at once, also while a window runs. With ``d = (pose tag - frame tag) mod 16``, the frame is dropped
 when ``d`` is 1 to 7, and the pose is dropped when ``d`` is 8 to 15. A dropped
 frame's bank is cleared by a sweep of 256 cycles, during which ``obs_ready``
 is low, and ``frames_dropped`` counts it. A dropped pose reopens
@@ -235,7 +243,8 @@ keeps waiting.
 
 A window processes all 256 track IDs in order. Tracks start on a grid of 72
 cycles. A track starts only when the record FIFO (16 entries) has two free
-entries for every track in flight, the new one included. Otherwise its start
+entries for every track in flight, the new one included, as the FIFO stands
+4 cycles before the grid point. Otherwise its start
 moves to the next grid point.
 
 The window contains the newest frame and the ``LANES - 1`` frames before it.
@@ -290,14 +299,16 @@ Address  Name           Access Reset        Fields
                                             [3] pose waiting, [15:8] frames dropped,
                                             [23:16] poses dropped
 0x014    ``COUNTS``     RO     0x00000000   [15:0] windows finished,
-                                            [31:16] records produced
+                                            [31:16] records produced, counted
+                                            as each is written to the record
+                                            FIFO
 0x018    ``SEGMENTS``   RO     0x00000000   [15:0] tracks split,
                                             [31:16] segments dropped
 ======== ============== ====== ============ ==========================================
 
 Unused bits read as zero, and writes to them are ignored. The core counters
 wrap. ``STATUS``, ``COUNTS`` and ``SEGMENTS`` hold the core values carried by
-the latest handshake, so they lag the core by a few ``pclk`` cycles.
+the latest handshake, so they lag the core by at most 12 ``pclk`` cycles.
 
 Release 1.1 of the block has revision 1 in ``ID`` and no ``SEGMENTS``
 register, so a read of 0x018 there completes with ``apb_pslverr`` high.
@@ -339,7 +350,9 @@ updates after the core reset gives the counts of the tracks since then.
 takes two ``pclk`` cycles. A write to a read-only register or an access to an
 address outside the map completes with ``apb_pslverr`` high, and changes
 nothing. ``apb_prdata`` is zero outside the access phase of a read, and
-for errors. ``apb_pslverr`` is low outside an access phase.
+for errors. ``apb_pslverr`` is low outside an access phase. Until
+``apb_reset`` acts, both can show the response to a setup phase that
+``presetn`` cut short.
 
 6.3 Configuration and status handshake
 --------------------------------------
@@ -350,7 +363,8 @@ over and over, without waiting for a write. The core takes each transfer at
 once into a shadow copy, and in the same cycle it loads its status and
 counters into a holding register that the APB side reads when it sees the
 acknowledge. The shadow becomes the working configuration at the next window
-start. A round trip takes about six ``pclk`` cycles.
+start. A round trip takes six ``pclk`` cycles, and a write is in the core's
+shadow copy within seven ``pclk`` cycles after its access phase.
 
 The data registers of the handshake have no reset, and each side changes its
 data only while the other side cannot be sampling it. A reset of either side

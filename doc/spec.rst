@@ -233,7 +233,8 @@ brings it into 18 bits, and scales the homogeneous coordinate alike:
 
 .. code-block:: text
 
-   k    = smallest k in 0..6 with |X_j| < 2^(17 + k) for j = 0, 1, 2
+   k    = smallest k in 0..6 with |X_j| < 2^(17 + k) for j = 0, 1, 2,
+          k = 6 when none fits (a coordinate of -2^23)
    Xs_j = sat(rne(X_j, k), 18)                  # Xs_j = X_j when k = 0
    h    = 12 - k                                # homogeneous 1.0 is 2^h
 
@@ -395,18 +396,19 @@ track four grid points before it.
 6.3 Throughput
 --------------
 
-One track starts every 72 cycles, so a window of 256 tracks takes
-``255 * 72 + 300 = 18,660`` cycles from window start to its last write-back.
-The next window can start in the cycle after that. The track interval on the
+One track starts every 72 cycles. The first grid point is 4 cycles after the
+window start, so a window of 256 tracks takes ``4 + 255 * 72 + 300 = 18,664``
+cycles from its start to the start of the next, which can come in the cycle
+after the last write-back. The track interval on the
 sustained workload is 72 cycles, against the required 80, and the window takes
 about 17.6 us, inside the pose filter's 20 us slot.
 
-The first grid point of a window is 4 cycles after the window start, so the
-record of segment A of track ``n`` is written to the FIFO at cycle
+The record of segment A of track ``n`` is written to the FIFO at cycle
 ``W + 4 + 72 g + 297``, where ``W`` is the window start and ``g`` the grid
 point at which the track started (``g = n`` when no start was held back). The
 record leaves the FIFO as ``trk_valid`` in the next cycle when the FIFO is
-otherwise empty and ``trk_ready`` is high.
+otherwise empty and ``trk_ready`` is high. ``trk_valid`` stays high while
+the FIFO holds a record.
 
 7. Unit interfaces
 ==================

@@ -68,7 +68,7 @@ from run 012 (commit 4eba576). Runs are recorded in `runs/`.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Track interval, sustained workload | at most 80 cycles | 72 cycles | sign-off bench, run 011 |
-| Window of 256 tracks | at most 21,250 cycles | 18,662 cycles | sign-off bench, run 011 |
+| Window of 256 tracks, from its start to its last record (the next window can start 2 cycles later) | at most 21,250 cycles | 18,662 cycles | sign-off bench, run 011 |
 | Bench runs on the RTL and the netlists | all pass | 16 of 16 items; gatesim 24 of 24 | sign-off bench, gatesim, run 011 |
 | Line and branch coverage | at least 90% | 99.5% of lines, 98.0% of branches | sign-off coverage, run 011 |
 | Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 95.0%; 3 survivors: one proved unable to change an output, two neither killed nor proved (below) | sign-off mutants, run 011; `make prove-mutants`, run 012 |
