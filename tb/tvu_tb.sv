@@ -1679,6 +1679,172 @@ module tvu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Transfers set up during presetn
+  // ---------------------------------------------------------------------------
+
+  // The master is not reset by presetn. Its setup phase falls in the given pclk cycle,
+  // counted from the one in which presetn falls, and presetn rises in cycle hold. The
+  // access phase must wait with apb_pready low while apb_reset holds (cycles 2 to hold + 1)
+  // and complete in cycle hold + 2.
+  task automatic apb_transfer_in_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                       input int setup_cycle, input int hold,
+                                       output logic [31:0] read_data, output bit error);
+    longint fall;
+    longint offset;
+
+    while (apb_busy)
+      @(negedge pclk);
+    apb_busy = 1;
+
+    read_data = 0;
+    error     = 0;
+    @(negedge pclk);
+    fall = pclk_cycle;
+    fork
+      begin
+        #(pick(random_flow, 100, 4500) * 0.001);
+        presetn = 1'b0;
+        repeat (hold) @(negedge pclk);
+        #(pick(random_flow, 100, 4500) * 0.001);
+        presetn = 1'b1;
+      end
+      forever begin
+        @(posedge pstrobe);
+        offset = pclk_cycle - fall;
+        if (offset >= 2 && offset <= hold + 1 && apb_pready !== 1'b0)
+          fail($sformatf("apb_pready %b in cycle %0d of a presetn pulse of %0d cycles", apb_pready, offset, hold));
+        if (apb_psel && apb_penable && apb_pready === 1'b1) begin
+          read_data = apb_prdata;
+          error     = apb_pslverr;
+          if (offset != hold + 2)
+            fail($sformatf("transfer at %03h completed in cycle %0d of a presetn pulse of %0d cycles, expected %0d",
+                           address, offset, hold, hold + 2));
+          break;
+        end
+        if (offset > hold + 4) begin
+          fail($sformatf("transfer at %03h got no apb_pready after presetn", address));
+          break;
+        end
+
+        @(negedge pclk);
+        if (offset + 1 == setup_cycle) begin
+          apb_psel    = 1'b1;
+          apb_penable = 1'b0;
+          apb_pwrite  = write;
+          apb_paddr   = address;
+          apb_pwdata  = data;
+        end else if (offset == setup_cycle) begin
+          apb_penable = 1'b1;
+        end
+      end
+    join
+
+    @(negedge pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = junk64();
+    apb_pwdata  = junk64();
+    apb_busy    = 0;
+  endtask
+
+  // Each transfer starts from values other than the reset ones, so that a response loaded
+  // before apb_reset acted reads wrong.
+  task automatic test_apb_setup_in_reset();
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] read_data;
+    logic [15:0] thresh;
+    bit write;
+    bit expect_error;
+    bit error;
+    int first_offset;
+    int setup_cycle;
+    int hold;
+    int transfers;
+    int failed;
+    int errors_before;
+    string what;
+
+    stop_streams();
+    clear_streams();
+    rst_n = 1'b0;
+    pulse_apb_reset(pick(random_flow, 4, 8));
+    check_reset_registers("reset values");
+
+    transfers = 0;
+    failed = 0;
+    first_offset = pick(random_flow, 0, 2);
+    for (int round = 0; round < 5; round++) begin
+      for (int kind = 0; kind < 9; kind++) begin
+        errors_before = errors;
+
+        // non-reset values
+        thresh = step_random(random_flow);
+        if (thresh == RESET_THRESH[15:0])
+          thresh = ~thresh;
+        apb_write(ADDR_THRESH,    {16'd0, thresh}, 1'b0);
+        apb_write(ADDR_MIN_DEPTH, {16'd0, ~RESET_MIN_DEPTH[15:0] ^ thresh[7:0]}, 1'b0);
+        apb_write(ADDR_SPLIT,     {29'd0, 1'b1, thresh[1:0]}, 1'b0);
+
+        write        = 1'b0;
+        data         = 32'd0;
+        expect_error = 1'b0;
+        case (kind)
+          0: begin address = ADDR_ID;        expected = RESET_ID;        end
+          1: begin address = ADDR_THRESH;    expected = RESET_THRESH;    end
+          2: begin address = ADDR_MIN_DEPTH; expected = RESET_MIN_DEPTH; end
+          3: begin address = ADDR_SPLIT;     expected = RESET_SPLIT;     end
+          4: begin address = 12'h01C;        expect_error = 1'b1;        end
+          5: begin address = 12'h400;        expect_error = 1'b1;        end
+          6: begin address = ADDR_ID;        expect_error = 1'b1;        end
+          7: begin address = ADDR_COUNTS;    expect_error = 1'b1;        end
+          default: begin
+            address = ADDR_THRESH;
+            data    = step_random(random_flow) | 32'h0000_0001;
+          end
+        endcase
+        if (kind >= 6)
+          write = 1'b1;
+        if (write || expect_error)
+          expected = 32'd0;
+
+        // rounds 0 to 2 set up early, round 3 in the cycle presetn rises, round 4 after it
+        hold = pick(random_flow, 6, 15);
+        if (round < 3)
+          setup_cycle = 1 + (first_offset + round) % 3;
+        else
+          setup_cycle = hold + round - 3;
+        what = write ? "write to" : "read of";
+        what = $sformatf("%s %03h set up in cycle %0d of a presetn pulse of %0d cycles",
+                         what, address, setup_cycle, hold);
+
+        apb_transfer_in_reset(write, address, data, setup_cycle, hold, read_data, error);
+        if (error !== expect_error)
+          fail($sformatf("%s: apb_pslverr %b, expected %b", what, error, expect_error));
+        if (read_data !== expected)
+          fail($sformatf("%s: apb_prdata %08h, expected %08h", what, read_data, expected));
+
+        // read back
+        if (write && !expect_error) begin
+          apb_expect(ADDR_THRESH,    {16'd0, data[15:0]}, {what, ", THRESH"});
+          apb_expect(ADDR_MIN_DEPTH, RESET_MIN_DEPTH,     {what, ", MIN_DEPTH"});
+          apb_expect(ADDR_SPLIT,     RESET_SPLIT,         {what, ", SPLIT"});
+        end else if (write) begin
+          check_reset_registers(what);
+          apb_expect(ADDR_COUNTS, 32'd0, what);
+        end
+
+        transfers = transfers + 1;
+        if (errors != errors_before)
+          failed = failed + 1;
+      end
+    end
+    $display("transfers set up during presetn: %0d passed, %0d failed", transfers - failed, failed);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run control
   // ---------------------------------------------------------------------------
 
@@ -1839,6 +2005,7 @@ module tvu_tb;
       "resets":       test_resets();
       "registers":    test_registers();
       "pose_reset":   test_pose_reset();
+      "apb_setup_in_reset": test_apb_setup_in_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
