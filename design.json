@@ -40,12 +40,11 @@
       "+test=core_reset +case=splits1 +second_case=small +seed=3",
       "+test=apb_reset +case=splits3 +seed=4",
       "+test=resets +case=small +seed=5",
-      "+test=registers +seed=6",
+      "+test=registers,apb_setup_in_reset +seed=6",
       "+test=random +case=small +seed=7",
       "+test=random +case=tags +seed=8",
       "+test=random +case=reuse +seed=9",
-      "+test=pose_reset +case=pose_reset +seed=10",
-      "+test=apb_setup_in_reset +seed=11"
+      "+test=pose_reset +case=pose_reset +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

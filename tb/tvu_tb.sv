@@ -1859,6 +1859,38 @@ module tvu_tb;
     $finish;
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Test dispatch
+  // ---------------------------------------------------------------------------
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":     test_workload();
+      "cases":        test_cases();
+      "splits":       begin
+                        case_list = (case_list == "") ? "splits1,splits2,splits3" : case_list;
+                        test_cases();
+                      end
+      "limits":       begin
+                        case_list = (case_list == "") ? "limits" : case_list;
+                        test_cases();
+                      end
+      "tags":         begin
+                        case_list = (case_list == "") ? "tags" : case_list;
+                        test_cases();
+                      end
+      "backpressure": test_backpressure();
+      "random":       test_random();
+      "core_reset":   test_core_reset();
+      "apb_reset":    test_apb_reset();
+      "resets":       test_resets();
+      "registers":    test_registers();
+      "pose_reset":   test_pose_reset();
+      "apb_setup_in_reset": test_apb_setup_in_reset();
+      default:        fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     clk          = 1'b0;
     pclk         = 1'b0;
@@ -1983,31 +2015,16 @@ module tvu_tb;
 
     if (case_name == "" && test_name != "workload")
       case_name = "small";
-    case (test_name)
-      "workload":     test_workload();
-      "cases":        test_cases();
-      "splits":       begin
-                        case_list = (case_list == "") ? "splits1,splits2,splits3" : case_list;
-                        test_cases();
-                      end
-      "limits":       begin
-                        case_list = (case_list == "") ? "limits" : case_list;
-                        test_cases();
-                      end
-      "tags":         begin
-                        case_list = (case_list == "") ? "tags" : case_list;
-                        test_cases();
-                      end
-      "backpressure": test_backpressure();
-      "random":       test_random();
-      "core_reset":   test_core_reset();
-      "apb_reset":    test_apb_reset();
-      "resets":       test_resets();
-      "registers":    test_registers();
-      "pose_reset":   test_pose_reset();
-      "apb_setup_in_reset": test_apb_setup_in_reset();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    // +test takes a comma-separated list, run in order
+    begin
+      int start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == ",") begin
+          run_test(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    end
     finish_run();
   end
 
