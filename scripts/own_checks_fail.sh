@@ -209,4 +209,17 @@ ROUTED_DB=$results/3_3_place_gp.odb SPEF=$work/missing.spef LENGTHS=$work/lane_l
     > "$work/lane_table.log" 2>&1
 verdict lane_table $? '^Error.*missing\.spef' "$work/lane_table.log"
 
+# ---------------------------------------------------------------------------
+# SDC view: obs_ready's latest output delay removed
+# ---------------------------------------------------------------------------
+
+if [ -f build/views/tvu_func.sdc ]; then
+    CHECK_SDC_VIEWS=build/views CHECK_SDC_OUT=$work/check_sdc CHECK_SDC_MODES=func CHECK_SDC_FAULT=output_delay \
+        sta -no_init -no_splash -exit scripts/check_sdc.tcl > "$work/check_sdc.log" 2>&1
+    verdict check_sdc $? '^func +port slacks .* miss: ' "$work/check_sdc.log"
+else
+    echo "no build/views/tvu_func.sdc, make views writes it" > "$work/check_sdc.log"
+    no_input check_sdc "$work/check_sdc.log"
+fi
+
 exit $status
