@@ -203,7 +203,8 @@ check-lef:
 views-commit:
 	mkdir -p views
 	cp $(VIEWS)/tvu.lef $(VIEWS)/tvu_SS.lib $(VIEWS)/tvu_FF.lib \
-		$(VIEWS)/tvu_SS_early.lib $(VIEWS)/tvu_FF_early.lib views/
+		$(VIEWS)/tvu_SS_early.lib $(VIEWS)/tvu_FF_early.lib \
+		$(VIEWS)/tvu_func.sdc $(VIEWS)/tvu_shift.sdc views/
 
 # The Liberty models, read as a chip's timer reads them, against the
 # block's own port timing, one corner a session, at 4 and 16 fF on the

@@ -358,9 +358,23 @@ File                   Contents
 ``tvu_FF_early.lib``   timing model at FF with the earliest clock to output
 ``tvu.v``              netlist without fill, decap and tap cells
 ``tvu.spef``           the flow's extracted parasitics
-``tvu.sdc``            constraints of both modes, the mode chosen by ``::SIGNOFF_MODE``
+``tvu_func.sdc``       constraints of function mode, plain SDC in ps and fF
+``tvu_shift.sdc``      constraints of scan shift mode, plain SDC in ps and fF
 ``tvu.gds``            the layout
 ====================== ==============================================================
+
+The two SDC views are the flow's constraints as sign-off reads them in
+each mode, written back by the timer (``write_sdc``) once they have been
+read on the final database with its parasitics. Each port delay counts from
+a fixed register clock pin (``-reference_pin``), the register nearest the
+mean clock arrival at SS, so the files need the netlist ``tvu.v`` and
+source nothing. The driving cell on every input, the 4 fF loads, the
+derates, the uncertainty, the case analysis on ``scan_en`` and the
+exceptions of section 9 of the block specification are in both.
+``make check-sdc`` reads each view in OpenSTA alone, on ``tvu.v`` and
+``tvu.spef``, and compares the worst slacks, every endpoint's and port's
+slack, the unconstrained endpoints and the constraints written back with
+those of the flow's own constraints, within 0.5 ps (section 8.5).
 
 Each corner has two timing models. ``tvu_<corner>.lib`` is written by
 OpenROAD's ``write_timing_model`` and holds the latest arrival at each

@@ -711,11 +711,11 @@ section 11. The items still open are listed in the README, with
 the run that measured each figure.
 
 
-11. Release 1.2: segment counters by ECO
-========================================
+11. Changes after release 1.1
+=============================
 
-11.1 Function
--------------
+11.1 Segment counters
+---------------------
 
 Release 1.2 adds the read-only register ``SEGMENTS`` at 0x018, with tracks
 split in bits [15:0] and segments dropped in bits [31:16], and sets the
@@ -737,110 +737,29 @@ bank, lane, pipeline stage or latency changes.
 
 The change adds 96 flip-flops: the two 16-bit counters and 32 bits of the
 holding register in ``clk``, and 32 bits of the status copy in ``pclk``. The
-APB read multiplexer gains one word. The new logic is counted from the
-patch in section 11.4.
+APB read multiplexer gains one word.
 
-11.3 Sources
-------------
+11.3 APB response in reset
+--------------------------
 
-The RTL, testbench, unit benches and model of release 1.1 stay as they
-are, so that ``make`` rebuilds the routed database of release 1.1 from the
-committed files. The change is held as patches in ``eco/``, which
-``make eco-sources`` applies to copies in ``build/eco``. The design file
-``eco/design.json`` names the patched copies, and the sign-off
-configuration ``signoff/tvu_eco.toml`` reads it.
+Release 1.3 mends the APB response of a transfer that is set up while
+``presetn`` is asserted. The registers that drive ``apb_prdata`` and
+``apb_pslverr`` take no reset, because a setup phase can fall in the last
+reset cycle. They load the response in the cycle that ends the setup phase,
+and again in each access-phase cycle in which ``apb_reset`` holds
+``apb_pready`` low. Such a transfer therefore completes after the reset with
+the register's reset value, or with ``apb_pslverr`` high for a write to a
+read-only register or an address outside the map. The mend adds no
+flip-flop.
 
-11.4 Implementation
--------------------
+11.4 Layout
+-----------
 
-The ECO runs as the stages in the following table. Each stage saves its
-database, and each is redone only when its inputs change.
-
-============== ================================================================
-Stage          Work
-============== ================================================================
-eco-synth      synthesis of the patched RTL with the base's settings; modules
-               whose source is unchanged keep the base's netlist
-eco-cones      both netlists flattened; register inputs that differ in
-               structure are simulated on the same random patterns, and those
-               that differ in function, with the new flip-flops, give the
-               cones to copy
-eco-patch      cones copied into release 1.1's final database, gates without
-               loads removed, new cells placed near their connections in
-               bins no denser than most of the base, with every base cell
-               locked, new flip-flops put on clock leaves and into scan
-               chains
-eco-route      global routing of the changed nets, then every net routed
-               again on the kept guides in one detailed route (the
-               incremental stage, ``make eco-route-attempts``, left
-               violations in three series of three attempts)
-eco-extract    extraction and the final database of the patch
-eco-repair     the whole block timed at every corner with the extracted
-               parasitics, and every miss repaired, threshold-voltage swaps
-               first and buffers next (the stage of the base)
-eco-final      extraction, final database and GDS of release 1.2
-============== ================================================================
-
-A synthesis run maps a module differently when other modules of the same
-run change, because ABC's order follows Yosys's internal names. A fresh
-synthesis of the patched RTL therefore gives a solver and a reciprocal
-whose gates differ from the layout's although their source is untouched.
-Those modules keep the base's netlist, so that the sign-off comparison of
-the layout with the new netlist meets the same structure there.
-
-A new cell goes first to the mean place of the cells that it connects
-to. The core is then cut into square bins of 4 um, and each new cell,
-those with the most connections to base cells first, takes the nearest
-bin whose density of cells, new ones included, stays at or under the
-base's 75th percentile of bin density (0.63 of the row area on release
-1.1's database). Placed at the mean alone, a third of the new cells went
-among lane 3's cells, up to 0.97 of the row area, and the router's last
-violations stood there (run 014).
-
-New ``clk`` flip-flops go on leaf buffers of the ``clk`` tree that already
-clock ``tvu_seq`` or ``tvu_cfg_sync`` and have no clock gate above them,
-at most six new sinks a leaf. A gated lane leaf is never used, because it
-runs only while its lane takes a point. New ``pclk`` flip-flops go on
-``pclk`` leaves of ``tvu_apb`` and ``tvu_cfg_sync`` in the same way. Each
-new flip-flop enters the scan chain just ahead of the nearest scan flop on
-its own leaf, so that its shift step sees no skew, and never ahead of the
-second stage of a synchronizer.
-
-11.5 Sign-off and targets
--------------------------
-
-Release 1.2 is signed off with the same limits as release 1.1, in its own
-configuration. Its ``[frozen]`` table names release 1.1's final database
-and keeps ports, pins, pin order, outline, placement, the clock tree and the
-M8, V8 and M9 layers of the grid. The new flip-flops are listed there as
-new sinks of the clock tree, and the gates that the patch removes as
-removed cells, each group with its reason. ``equiv`` compares the layout
-with the patched netlist and ``rtl`` with the patched RTL.
-
-The ECO has targets of its own, given in the following table. They are
-judged from the release run's reports, and every mission target of release
-1.1 stands as well. The nets rerouted are those of the new and changed
-cells and of every cell within 1 um of one, whose pin access a new cell can
-take: about 900 cells and 4,900 cells around them, which gave 5,868 nets in
-the first routing of the patch (run 014).
-
-=================================== ===================================
-Figure                              Target
-=================================== ===================================
-cells added                         at most 1,200
-cells removed                       at most 200
-cells resized                       at most 300
-base cells moved                    0
-nets rerouted                       at most 8,000
-ECO stages, eco-synth to eco-final  at most 120 minutes on 8 threads
-=================================== ===================================
-
-In release 1.2's release run (run 016, ``make signoff`` from a clean
-clone of commit 947d44b) the figures are: 847 cells added, 130 removed, 2
-resized (the repair stage's threshold-voltage swaps), 0 base cells moved;
-102,798 nets rerouted, since the incremental routing left violations and
-every net is routed again on the kept guides (section 11.4), so that
-target is missed; and 113.9 minutes for the ECO stages on 8 threads, of
-which 98.8 in routing, so that target is met. The development build of
-run 015 gave the same databases and the same counts, but took 129 minutes
-for the ECO stages with other work on the machine.
+Release 1.2 was laid out as a functional ECO on the routed database of
+release 1.1, with its source changes held as patches in ``eco/`` and its
+own sign-off configuration with a ``[frozen]`` table (``signoff/tvu_eco.toml``).
+Those patches, the ECO stages and their configuration run at commit
+c666871, and the run records give their results (runs 013 to 016). The
+sources now hold both changes, and release 1.3 is laid out by a new run of
+the whole flow, so no part of its layout is carried over from an earlier
+release and ``signoff/tvu.toml`` signs it off.

@@ -125,3 +125,11 @@ built     = "build/views/tvu_SS_early.lib"
 [[rebuilt]]
 committed = "views/tvu_FF_early.lib"
 built     = "build/views/tvu_FF_early.lib"
+
+[[rebuilt]]
+committed = "views/tvu_func.sdc"
+built     = "build/views/tvu_func.sdc"
+
+[[rebuilt]]
+committed = "views/tvu_shift.sdc"
+built     = "build/views/tvu_shift.sdc"

@@ -147,74 +147,36 @@ buffers, IR drop and power agree within 0.2 ps or exactly
 
 ## Release 1.2
 
-Release 1.2 is commit 947d44b. Its figures come from run 016, its release
-run: `make signoff` in one call from a clean clone of that commit with an
-empty build folder (284 minutes, exit 0), whose sign-off run applied
-the release bars. Its databases, GDS and views equal those of run 015, the
-development build on which the ECO stages were first run to the end, byte
-for byte (the GDS apart from its time stamps); the run times below are
-run 016's.
+Release 1.2 is commit 947d44b. It adds the read-only register `SEGMENTS`
+at 0x018 (tracks split and segments dropped) and sets the `ID` revision
+to 2 (interface specification, section 6.1). It was laid out as a
+functional ECO on release 1.1's routed database, with its source changes
+as patches in `eco/`, the ECO stages of the Makefile and the sign-off
+configuration `signoff/tvu_eco.toml` with a `[frozen]` table on release
+1.1's final database. Those files run at commit c666871; from release 1.3
+on, the sources hold the change and the block is laid out by the whole
+flow. The release run (run 016) was `make signoff` in one call from a
+clean clone of 947d44b (284 minutes, exit 0), which ended `SIGNOFF PASS
+tvu-eco: 31 passed` with the release bars and every own script passing.
 
 ![Cells of the ECO](doc/images/eco.png)
 
-The picture (`make eco-picture`, the final database of runs 015 and 016
-against release 1.1's) marks the 847 added cells in red, the places of the 130 removed
-gates in blue and the 33 flip-flops whose input cone changed in yellow.
+The picture (`make eco-picture` at commit c666871, the final database of
+run 016 against release 1.1's) marks the 847 added cells in red, the
+places of the 130 removed gates in blue and the 33 flip-flops whose input
+cone changed in yellow. The ECO's own targets, from run 016, are given in
+the following table.
 
-| Change | Where |
-|---|---|
-| `SEGMENTS` at 0x018: [15:0] tracks split, [31:16] segments dropped; `ID` revision 2 (0x54560602) | interface specification, section 6.1 and 6.1.1; specification, section 11.1 |
-| RTL, bench, unit benches and model as patches applied to copies in `build/eco` | `eco/*.patch`, `eco/design.json`, `make eco-sources` |
-| ECO stages on release 1.1's final database | `make eco-synth`, `eco-cones`, `eco-patch`, `eco-route`, `eco-extract`, `eco-repair`, `eco-final`; specification, section 11.4 |
-| Sign-off of the ECO with the same limits and a `[frozen]` table on release 1.1's final database | `signoff/tvu_eco.toml`; specification, section 11.5 |
-| Review of the plan of the change | `doc/design_review.rst`, section 3 |
-| Register map, revision, scan chain lengths | integration notes, section 10 |
+| Figure | Target | Measured |
+|---|---|---|
+| Cells added | at most 1,200 | 847 (96 flip-flops) |
+| Cells removed | at most 200 | 130 (the old APB read multiplexer) |
+| Cells resized | at most 300 | 2 (threshold-voltage swaps in lane 3) |
+| Base cells moved | 0 | 0 |
+| Nets rerouted | at most 8,000 | 102,798, every net: **missed**, since the incremental stage left violations after three attempts in each of three series (runs 014 and 015) |
+| ECO stages | at most 120 minutes on 8 threads | 113.9 minutes, 98.8 of them in routing |
 
-The ECO's own targets (specification, section 11.5), from run 016:
-
-| Figure | Target | Measured | Run |
-|---|---|---|---|
-| Cells added | at most 1,200 | 847 (96 flip-flops) | `make eco-patch`, run 016 |
-| Cells removed | at most 200 | 130 (the old APB read multiplexer) | `make eco-patch`, run 016 |
-| Cells resized | at most 300 | 2 (threshold-voltage swaps in lane 3) | `make eco-repair`, run 016 |
-| Base cells moved | 0 | 0 | `make eco-patch`, `eco-route`, run 016; sign-off `frozen` |
-| Nets rerouted | at most 8,000 | 102,798, every net: **missed**. The incremental stage left violations after three attempts in each of three series (runs 014 and 015), so every net is routed again on the kept guides | `make eco-route`, run 016 |
-| ECO stages, eco-synth to eco-final | at most 120 minutes on 8 threads | 113.9 minutes, 98.8 of them in routing (run 015, with other work on the machine: 129.4, missed) | stage outputs' times, run 016 |
-
-Release 1.1 (run 011) against release 1.2 (run 016), both release runs,
-by class:
-
-| Class | Run 011 | Run 016 | Run 016 source |
-|---|---|---|---|
-| Setup at SS, TT, FF (function) | +23.0, +166.1, +233.4 ps | +8.5, +165.5, +233.5 ps | sign-off slack, 36 of 36 |
-| Setup at SS, shift mode | +755.1 ps | +564.1 ps (`cfg_sync/holding[73]` to `apb/image[73]`) | sign-off slack |
-| Hold at SS, TT, FF (both modes) | +17.3, +13.9, +7.5 ps | +14.8, +9.9, +3.0 ps | sign-off slack |
-| Slew, capacitance, fanout | 19 of 19 | 19 of 19 | sign-off electrical |
-| Global route overflow | 0 | 0 (listed nets) | `make eco-route` |
-| Router violations | 0 after 41 iterations | 0 after 30 iterations, 98.6 minutes of routing, 33.8 GB | `make eco-route` |
-| Wire length, vias | 564,993 um, 1,061,302 | 579,165 um (sign-off), 1,082,110 | sign-off record; router |
-| DRC beyond the stock rules | 0 | 0; 35,504 stock markers in 17 rules, 484 of them M8.S.8, on 89 of 442 windows (not the same 89 as run 011's: the M8.S.8 markers lie at other places of the unchanged straps) | sign-off drc |
-| Cells synthesized, placed | 98,300, 102,932 | 98,821, 103,649 | sign-off size; `make check-latency` |
-| Cell area | 14,917 um2 | 15,005 um2 | sign-off record |
-| Hold buffers | 3,186 (1,562 scan, 1,624 functional) | 3,186 (1,562 scan, 1,624 functional), the same: the ECO added none | `make hold-buffers` |
-| IR drop, VDD and VSS | 1.20% (8.42 mV), 1.60% (11.2 mV) | 1.20% (8.39 mV), 1.60% (11.2 mV) | sign-off ir |
-| Power, sustained workload | 68.9 mW | 69.0 mW | sign-off power |
-| Frozen items of release 1.1 | not applicable | 10 of 10; placement allows the 130 removed gates and the clock tree the 96 new sinks, nothing else changed | sign-off frozen |
-| Netlist, RTL, bench on the layout | equiv, rtl 7/7, gatesim 24/24 | equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24, bench 16 of 16, coverage 3 of 3, mutants 2 of 2 | sign-off |
-| Figures against the committed record | 17 of 17 (`tvu`) | 17 of 17 (`tvu-eco`, the rows of run 015) | sign-off record |
-| Scan chains | 8 of 8 (2,335, 6 x 2,334, 161) | 8 of 8 (2,335, 2,334, 2,345, 2,357, 2,364, 2,334, 2,334, 193) | `make scan-sim`, floorplan check |
-| Model check | 76 pass, 48 listed, 8 untimed, worst -2.4 ps | 76 pass, 48 listed, 8 untimed, worst -2.4 ps | `make check-views` |
-| SLVT share | 0.6% of 102,932 | 0.6% of 103,649 | `make check-latency` |
-
-Worst setup path at SS: `lanes[3].unit/phase[3]` to
-`lanes[3].unit/operand_x[2]`, +8.5 ps (run 011: `lanes[0].unit/phase[1]`
-to `operand_y[10]`, +23.0 ps); the route of every net laid lane 3's
-wires anew, and the repair stage's two swaps mended the -4.0 ps that it
-left. Worst hold at FF: `apb_penable` to `apb/pslverr_q`, whose input cone
-the patch replaced, +3.0 ps (run 011: `solver/product_high_next[1]` to
-`product_high[1]`, +7.5 ps). Records: `runs/016_release_1_2.rst` (the
-release run) and `runs/015_segments_eco_routed.rst` (the development
-build, with the third series of incremental attempts).
+Its figures against release 1.1 are in `runs/016_release_1_2.rst`.
 
 ## Status
 
@@ -312,11 +274,11 @@ never takes the slow corner's delays.
 | `tvu_SS_early.lib`, `tvu_FF_early.lib` | the same models with the earliest clock to output, which a chip's timer reads as its minimum library |
 | `tvu.v` | netlist without fill, decap and tap cells |
 | `tvu.spef` | the flow's extracted parasitics |
-| `tvu.sdc` | constraints of both modes (the mode is chosen by `::SIGNOFF_MODE`) |
+| `tvu_func.sdc`, `tvu_shift.sdc` | constraints of function and scan shift mode as plain SDC (ps, fF), written back by the timer from the final database, port delays from fixed register clock pins of `tvu.v` |
 
-The LEF and the four models of run 009 are committed in `views/` (generated
-by `make views` and `make views-commit`), and sign-off holds each of them to
-a fresh build (`[[rebuilt]]`). The models are written without the OCV
+The LEF, the four models and the two SDC files of run 017 are committed in
+`views/` (generated by `make views` and `make views-commit`), and sign-off
+holds each of them to a fresh build (`[[rebuilt]]`). The models are written without the OCV
 derates, which the chip applies. `make check-views` reads the late and
 early models as a chip's timer does and compares setup, hold and the
 latest and earliest arrival with the block's own port timing at 4 and
@@ -337,33 +299,21 @@ edges.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-checks, checks that the committed cases are what the generator writes,
-runs the unit benches and the four-state reset simulation, does the same
-for release 1.2 on the patched copies (`eco-cases-current`, `eco-model`,
-`eco-unit`, `eco-reset-sim`), runs `signoff run signoff/tvu.toml` and
-`signoff run signoff/tvu_eco.toml`, each `--only
-lock,design,bench,coverage,mutants`, side by side and beside the flow
-through global placement, runs `signoff run --early` on the placed
+runs the unit benches and the four-state reset simulation, runs `signoff
+run signoff/tvu.toml --only lock,design,bench,coverage,mutants` beside the
+flow through global placement, runs `signoff run --early` on the placed
 database, and runs the floorplan check, the fixed-latency check and the
-scan shift simulation through every chain. On commit 434e396 it took 26
-minutes from a clean clone, pinned to 7 cores beside the ECO's extraction,
-repair, GDS, views and sign-off run (release 1.1's checks alone: 20
-minutes on commit 4e2a21a).
+scan shift simulation through every chain. On commit 4e2b57a it took 33
+minutes from a clean clone with an empty HOME, pinned to 7 cores beside
+the layout run of release 1.3 (the mutant run alone took 10 minutes).
 
-`make signoff` rebuilds every stage of release 1.1 from a clean checkout to
-GDS (one make call a stage) with its repair stage, applies the ECO stages
-of release 1.2 to that database, writes the hand-off views, and runs the
-whole `signoff run signoff/tvu_eco.toml --release` (`SIGNOFF_FLAGS`;
+`make signoff` rebuilds every stage from a clean checkout to GDS (one make
+call a stage) with its repair stage, writes the hand-off views, and runs
+the whole `signoff run signoff/tvu.toml --release` (`SIGNOFF_FLAGS`;
 `--record` writes the figures instead of comparing them) with the
 project's own scripts beside it on the final layout. The flow's stages run
-on 8 threads (`NUM_CORES`), so they repeat exactly. Run 016's call took
-284 minutes (release 1.1's stages 125, the ECO stages 114, the views
-5, the sign-off run 40 with the own scripts beside it); run 011's, with
-release 1.1's stages, sign-off run and own scripts only, took 188. The base's
-own configuration, `signoff/tvu.toml`, names release 1.1's final database
-(`build/flow/results/asap7/tvu/base-eco`); its `rebuilt` item now fails,
-since `views/` holds release 1.2's views (release 1.1's are those of commit
-6515608). A stage is redone when the content of its inputs changes, not
-their dates.
+on 8 threads (`NUM_CORES`), so they repeat exactly. A stage is redone when
+the content of its inputs changes, not their dates.
 
 | Target | What it does |
 |---|---|
@@ -372,15 +322,9 @@ their dates.
 | `make place` | scan flops, global placement, chains stitched by placement |
 | `make resize`, `cts`, `grt`, `route`, `final`, `gds` | the layout stages, each from the database of the one before |
 | `make eco`, `eco-gds` | repair on the routed database: threshold-voltage swaps first, then buffering with incremental routing for what swaps cannot mend; the final report and GDS (variant `base-eco`) |
-| `make eco-sources` | copies of `rtl`, `tb`, `model`, `tests` and `scripts` in `build/eco` with the patches of `eco/` applied |
-| `make eco-synth`, `eco-cones`, `eco-patch` | release 1.2: synthesis of the patched RTL, the cones of the changed registers, and the patch placed into release 1.1's final database |
-| `make eco-route`, `eco-extract`, `eco-repair`, `eco-final` | release 1.2: routing of the changed nets, extraction, the repair stage and the final database and GDS (variant `base-segments-eco`) |
-| `make eco-trial` | the routing stage on a trial patch of six buffers (run 013) |
-| `make eco-frozen-list` | the frozen check's exceptions of `signoff/tvu_eco.toml`, from the patch |
-| `make eco-picture` | cells added and removed by release 1.2 (`doc/images/eco.png`) |
-| `make functions` | the function checks of release 1.1 and 1.2 side by side |
-| `make views` | hand-off views of the final database (release 1.2's; `HANDOFF=...` names another) |
-| `make signoff` | every stage of release 1.1, the ECO stages of release 1.2, the views, the whole sign-off run of `signoff/tvu_eco.toml` and the own scripts |
+| `make functions` | the function checks, as CI runs them |
+| `make views` | hand-off views of the final database (`HANDOFF=...` names another) |
+| `make signoff` | every stage, the views, the whole sign-off run of `signoff/tvu.toml` and the own scripts |
 | `make own-checks` | the own scripts on the final layout |
 | `make check-floorplan` | outline, utilization, notch, halos, orientation, pin sides, layers, bank supplies, chains |
 | `make check-latency` | register hops of the gather and broadcast paths in the netlist |
@@ -397,6 +341,8 @@ their dates.
 | `make hold-buffers` | hold buffers by path class after the tree and in the final layout |
 | `make check-views` | the late and early timing models, read as a chip reads them, against the block's own port timing |
 | `make check-views-fault` | the model check on faulty copies of the models, which it must fail |
+| `make check-sdc` | the SDC views, read by OpenSTA alone on the views' netlist and SPEF, against the flow's own constraints |
+| `make check-sdc-fault` | the SDC check on faulty copies of the function view, which it must fail |
 | `make views-commit` | copies the LEF and the four models from `build/views/` into `views/` |
 | `make lane-table-commit` | writes the lane table of `build/` into the specification (`RUN_NAME` names the run) |
 | `make prove-mutants`, `prove-mutants-bad` | block-level proofs for the surviving mutants (about 20 minutes, not in CI), and the proof run once on a bad patch |
