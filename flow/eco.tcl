@@ -174,6 +174,45 @@ foreach {check other direction property other_property} {
         if {$progress == 0} break
     }
 }
+# A hold miss that its data path cannot mend may still be mended by the
+# flavour of the capturing register, whose hold time differs by a few ps
+# between flavours. Each other flavour is tried, and the best one stays
+# under the same rules as above.
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $swap_target \
+                      -group_path_count 10000 -endpoint_path_count 1] {
+    lappend endpoints [get_property $path_end endpoint]
+}
+foreach endpoint $endpoints {
+    set cell [get_cells -quiet -of_objects $endpoint]
+    if {[llength $cell] == 0} continue
+    set name [get_property $cell ref_name]
+    if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $name -> base flavour]} continue
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $outputs] == 0} continue
+    set old [lindex [get_lib_cells */$name] 0]
+    set best $old
+    set best_slack [get_property $endpoint slack_min]
+    set before [all_misses]
+    foreach other $flavours {
+        if {$other eq $flavour} continue
+        set lib_cell [get_lib_cells -quiet */${base}_ASAP7_75t_$other]
+        if {[llength $lib_cell] == 0} continue
+        replace_cell $cell [lindex $lib_cell 0]
+        set slack [get_property $endpoint slack_min]
+        if {$slack > $best_slack && [get_property [lindex $outputs 0] slack_max] >= $swap_target
+            && [no_worse [all_misses] $before]} {
+            set best [lindex $lib_cell 0]
+            set best_slack $slack
+        }
+    }
+    replace_cell $cell $best
+    if {$best ne $old} {
+        lappend swapped "[get_full_name $cell] $name [get_property $cell ref_name]"
+    }
+    puts "eco: capturing register [get_full_name $cell] for hold: [get_property $cell ref_name], slack [format %.4f $best_slack] ps"
+}
+
 foreach line $swapped {
     puts "eco: swapped $line"
 }
