@@ -248,7 +248,7 @@ check-views-fault:
 
 check-sdc:
 	for view in tvu.v tvu.spef tvu_func.sdc tvu_shift.sdc; do test -f $(VIEWS)/$$view || exit 1; done
-	CHECK_SDC_VIEWS=$(VIEWS) CHECK_SDC_SPEF=$(VIEWS)/tvu.spef CHECK_SDC_OUT=$(VIEWS) \
+	CHECK_SDC_VIEWS=$(VIEWS) CHECK_SDC_SPEF=$(VIEWS)/tvu.spef CHECK_SDC_DB=$(VIEW_CHECK_DB) CHECK_SDC_OUT=$(VIEWS) \
 		sta -no_init -no_splash -exit scripts/check_sdc.tcl > $(VIEWS)/check_sdc.log 2>&1; \
 	status=$$?; grep -v '^#' $(VIEWS)/check_sdc.txt || status=1; \
 	grep -q '^check_sdc: PASS' $(VIEWS)/check_sdc.log || status=1; \
@@ -259,7 +259,7 @@ check-sdc:
 # its own row.
 check-sdc-fault:
 	for fault in output_delay source object; do \
-		CHECK_SDC_VIEWS=$(VIEWS) CHECK_SDC_SPEF=$(VIEWS)/tvu.spef CHECK_SDC_OUT=$(VIEWS)/fault_$$fault \
+		CHECK_SDC_VIEWS=$(VIEWS) CHECK_SDC_SPEF=$(VIEWS)/tvu.spef CHECK_SDC_DB=$(VIEW_CHECK_DB) CHECK_SDC_OUT=$(VIEWS)/fault_$$fault \
 		CHECK_SDC_MODES=func CHECK_SDC_FAULT=$$fault \
 			sta -no_init -no_splash -exit scripts/check_sdc.tcl > $(VIEWS)/check_sdc_$$fault.log 2>&1; \
 		test $$? -eq 1 || { echo "check-sdc-fault: $$fault not caught"; exit 1; }; \

@@ -2,7 +2,7 @@
 # check_sdc.tcl : SDC views against the flow's own constraints
 # ===========================================================================
 
-# Run in sta from the project's root, with
+# Run in sta from the project's root, with openroad on PATH, with
 #   CHECK_SDC_VIEWS  the folder of the views: tvu.v, tvu.spef, tvu_func.sdc
 #                    and tvu_shift.sdc
 #   CHECK_SDC_OUT    the folder of the result (check_sdc.txt) and the
@@ -10,6 +10,7 @@
 #   CHECK_SDC_SPEF   the parasitics, tvu.spef of the views unless given;
 #                    "none" times the netlist without wires, for trials on a
 #                    database that has not been routed
+#   CHECK_SDC_DB     the final database that the views were written from
 #   CHECK_SDC_MODES  the modes to check, func and shift unless given
 #   CHECK_SDC_FAULT  output_delay, source or object, for the fail test: the
 #                    func view is read from a copy with obs_ready's latest
@@ -44,8 +45,17 @@ if {[info exists ::env(CHECK_SDC_SESSION)]} {
         }
     }
     read_liberty $lib_dir/fakeram7_256x34.lib
-    read_verilog $netlist
-    link_design tvu
+    # The view is timed on the netlist in OpenSTA alone. The flow's
+    # constraints are timed in OpenROAD on the database that the views were
+    # written from, as scripts/views.tcl reads it, because the sign-off
+    # helper leaves the banks out of the mean clock arrival only when it
+    # finds them in a database.
+    if {$side eq "view"} {
+        read_verilog $netlist
+        link_design tvu
+    } else {
+        read_db $::env(CHECK_SDC_DB)
+    }
 
     # The parasitics come before the constraints, as in sign-off, so that
     # the flow's constraints choose their reference registers on the routed
@@ -262,7 +272,8 @@ proc run_session {mode side sdc} {
     set ::env(CHECK_SDC_MODE) $mode
     set ::env(CHECK_SDC_FILE) $sdc
     set ::env(CHECK_SDC_FIGURES) $base.figures
-    set failed [catch {exec sta -no_init -no_splash -exit $::script >& $log}]
+    set tool [expr {$side eq "view" ? "sta" : "openroad"}]
+    set failed [catch {exec $tool -no_init -no_splash -exit $::script >& $log}]
     unset ::env(CHECK_SDC_SESSION)
     set problems {}
     set reading 0
@@ -286,9 +297,9 @@ proc run_session {mode side sdc} {
 # Comparison
 # ---------------------------------------------------------------------------
 
-# Each mode is timed at SS twice, in sessions of their own on the same
-# netlist and parasitics: with the view alone, and with flow/tvu_func.sdc
-# and the sign-off helper it sources. A view that is not plain SDC is not
+# Each mode is timed at SS twice, in sessions of their own with the same
+# parasitics: with the view alone on the netlist, and with flow/tvu_func.sdc
+# and the sign-off helper it sources on the database. A view that is not plain SDC is not
 # read at all, so that the view's session never runs the helper.
 
 # A slack of no path is INF, or a huge number from worst_slack.

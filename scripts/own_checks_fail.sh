@@ -214,7 +214,7 @@ verdict lane_table $? '^Error.*missing\.spef' "$work/lane_table.log"
 # ---------------------------------------------------------------------------
 
 if [ -f build/views/tvu_func.sdc ]; then
-    CHECK_SDC_VIEWS=build/views CHECK_SDC_OUT=$work/check_sdc CHECK_SDC_MODES=func CHECK_SDC_FAULT=output_delay \
+    CHECK_SDC_VIEWS=build/views CHECK_SDC_DB=build/flow/results/asap7/tvu/base-eco/6_final.odb CHECK_SDC_OUT=$work/check_sdc CHECK_SDC_MODES=func CHECK_SDC_FAULT=output_delay \
         sta -no_init -no_splash -exit scripts/check_sdc.tcl > "$work/check_sdc.log" 2>&1
     verdict check_sdc $? '^func +port slacks .* miss: ' "$work/check_sdc.log"
 else
