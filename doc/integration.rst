@@ -18,15 +18,14 @@ the interface specification, and the arithmetic and schedule in the block
 specification.
 
 Every figure below names the run and the sign-off check, script or make
-target that made it. Sections 4 and 8 give run 009, ``make signoff`` from a
-clean clone of commit 13941b3, whose grid has the M8 straps, and the
-timing models written from it. The other sections give run 008, ``make
-signoff`` from a clean clone of commit 4e2a21a, whose layout below M8 run
-009 repeats (the same routing iterations, wire length and via count).
-Release 1.1 is commit 6515608. Its release run (run 011, ``make signoff``
-from a clean clone of that commit, then ``signoff run --release`` on its
-build) passed, and its views and figures equal those of run 009 given
-here.
+target that made it. Section 8 and section 10 give run 017, the layout of
+release 1.3, and the views written from it. Sections 2 to 7 give run 008
+(release 1.0) and run 009 (release 1.1's grid with the M8 straps). Release
+1.3 has the same outline, pins, grid and constraints, and the LEF of all
+three runs is the same file, but its clock tree, placement and routing are
+new. Of the figures of sections 4 to 7 that depend on them (drop, clock
+insertion and skew, scan), only those that sections 8 and 10 give were
+measured on run 017.
 
 2. Outline
 ==========
@@ -342,8 +341,8 @@ timing model in an OpenROAD session of its own so that the corners' delays
 never mix. ``make views`` takes the final database of the ECO variant
 (``base-eco``) and the flow's extraction of it, so the views are rebuilt by
 ``make eco eco-gds views`` after the routed stages, or by ``make signoff``
-from a clean checkout. The views of run 009 were written by ``make views``
-on the final database of run 009.
+from a clean checkout. The views in ``views/`` were written by ``make
+views`` on the final database of run 017.
 The models are then compared with the block by ``make check-views``
 (``scripts/check_views.tcl``, one session a corner, section 8.3). The views
 are listed in the following table.
@@ -393,8 +392,8 @@ sign-off use it at SS and FF with a 10% derate (0.90 early, 1.10 late) on its
 cell delays. Every figure that rests on it is an estimate. These are the
 paths that start or end at a bank, the minimum-period check at the bank
 clock (0.784 ns of margin at every corner in the sign-off check ``slack`` of
-run 009, from the one view) and the SRAM share of the power (31.4 of 68.9 mW
-in the sign-off check ``power`` of run 009, workload at TT).
+run 017, from the one view) and the SRAM share of the power (31.4 of 68.9 mW
+in the sign-off check ``power`` of run 017, workload at TT).
 
 8.3 Models against the block
 ----------------------------
@@ -404,8 +403,8 @@ load on the outputs, because the chip applies its own derates to the
 model's arcs and loads each output with its own net. A timer that reads a
 model adds the output pin's capacitance, which is the block's internal net
 from the output buffer to the pin, to the chip's load before it reads the
-clock to output table. In ``tvu_SS.lib`` of run 009 that capacitance is at
-most 1.70 fF (``trk_data[79]``), and 0.09 to 0.25 fF on ``scan_out``.
+clock to output table. In ``tvu_SS.lib`` of run 017 that capacitance is at
+most 1.62 fF (``trk_data[79]``), and 0.09 to 0.31 fF on ``scan_out``.
 
 ``scripts/check_views.tcl`` reads the two models of a corner in OpenSTA as a
 chip's timer reads them (section 8.4, ``scripts/chip_timer.tcl``), with the
@@ -417,13 +416,13 @@ latest and earliest arrival are compared at external loads of 4 fF (the
 constraints' load) and 16 fF. A group fails when any pin differs by more
 than 3 ps, or when an arc is missing on either side. The 3 ps cover rounding
 and the linear reading of the tables, and stay below the hold margin of the
-block at FF (+7.6 ps in the sign-off check ``slack`` of run 009). Inputs that
+block at FF (+5.2 ps in the sign-off check ``slack`` of run 017). Inputs that
 the block never reads and outputs that it ties have no arc in either view,
 and count as untimed. Output transitions are listed and not judged, because
 both models give the output buffer's own transition on a lumped load.
 
-The worst rows of the comparison for the views of run 009, made by ``make
-check-views`` on the final database of the ECO variant and its SPEF (tables
+The worst rows of the comparison for the views of run 017, made by ``make
+check-views`` on the final database and its SPEF (tables
 ``build/views/check_views_SS.txt`` and ``check_views_FF.txt``), are given in
 the following table, in ps, with the difference taken as model minus block
 on the group's worst pin.
@@ -431,17 +430,17 @@ on the group's worst pin.
 ============================== ====== ==== ====== ====== ========== ================
 Row                            Corner Load Model  Block  Worst pin  Pin
 ============================== ====== ==== ====== ====== ========== ================
-earliest clock to output       SS     16   397.9  398.6  -2.4       ``trk_data[80]``
-latest clock to output         SS     16   622.1  623.0  -2.1       ``trk_data[80]``
-earliest, ``obs_ready``        SS     4    391.8  392.1  -0.3       ``obs_ready``
-latest, ``obs_ready``          SS     4    655.2  655.4  -0.3       ``obs_ready``
-output transition              SS     16   107.8  115.9  -9.4       ``trk_data[86]``
+earliest clock to output       SS     16   398.0  398.7  -2.3       ``trk_data[75]``
+latest clock to output         SS     16   654.4  655.7  -2.2       ``trk_data[75]``
+earliest, ``obs_ready``        SS     4    402.8  403.0  -0.2       ``obs_ready``
+latest, ``obs_ready``          SS     4    673.7  674.0  -0.2       ``obs_ready``
+output transition              SS     16   107.3  115.3  -9.7       ``trk_data[83]``
 ============================== ====== ==== ====== ====== ========== ================
 
 Every timed setup and hold row agrees to 0.0 ps. Every earliest and latest
-clock to output row agrees within 2.4 ps on any pin, at both corners and
+clock to output row agrees within 2.3 ps on any pin, at both corners and
 both loads, and none misses. At 16 fF the models give an output transition
-up to 9.4 ps shorter than the block's at its pin (SS, ``trk_data[86]``),
+up to 9.7 ps shorter than the block's at its pin (SS, ``trk_data[83]``),
 because the block's transition includes its wire to the pin. The chip's
 timer should add that much to the transition it reads at 16 fF, or check the
 receiving input's slew from the netlist and SPEF.
@@ -473,54 +472,86 @@ tvu_SS_early.lib`` are enough. Both libraries hold the cell ``tvu`` with the
 same pins and arcs, which the timer needs to pair them. A corner that reads
 a ``-max`` model and no ``-min`` model stops at ``link_design`` (error 1112).
 A late model read alone, without ``-max``, also serves as the minimum
-library, and hold on the outputs is then optimistic by up to 263.1 ps at SS
-(``obs_ready``, 655.2 against 392.1 ps at 4 fF). The chip must time the
+library, and hold on the outputs is then optimistic by up to 270.9 ps at SS
+(``obs_ready``, 673.7 against 402.8 ps at 4 fF). The chip must time the
 block with propagated clocks, because with ideal clocks the timer takes the
 block's own tree latency out of every clock to output arc.
+
+8.5 SDC views against the constraints
+-------------------------------------
+
+``scripts/check_sdc.tcl`` first reads each SDC view as text and fails on
+anything that is not an SDC command, on a ``source`` line and on any name
+of the sign-off helper. It then times each mode at SS twice, in sessions
+of their own with the views' SPEF. The view is read in OpenSTA alone on
+``tvu.v``, and the flow's constraints in OpenROAD on the final database.
+A warning or an error while a view is read fails the check, and so does
+any difference over 0.5 ps in the worst slacks or in the slack of any
+endpoint or port, any change in the unconstrained endpoints, and any line
+of the constraints as the timer writes them back that only one side has.
+The results of ``make check-sdc`` on run 017 are given in the following
+table, in ps.
+
+====== ============= ============ =============== ===================
+Mode   Worst setup   Worst hold   Unconstrained   Largest difference
+====== ============= ============ =============== ===================
+func   +12.73        +22.13       2               0.00
+shift  +768.52       +21.60       9,566           0.00
+====== ============= ============ =============== ===================
+
+Both sides write back the same 1,568 lines in each mode. The two
+unconstrained endpoints in function mode are the reset synchronizers'
+first stages, whose inputs sign-off times by ``set_max_delay`` alone. In
+shift mode the check only compares the two sides. The views fix each port
+delay to the register that the sign-off helper chooses at SS, and
+sign-off chooses it again at each corner, so the views' port slacks at FF
+can differ from sign-off's (by up to 1.6 ps of hold on a port, in a trial
+on a database after the clock tree). ``make check-sdc-fault`` runs the
+check on copies of the function view with an output delay removed, with a
+``source`` line added and with a port that does not exist, and must fail
+on each.
 
 9. Open items
 =============
 
-The items that run 009 leaves open in the topics of these notes are the
+The items that run 017 leaves open in the topics of these notes are the
 following:
 
 * The figures that rest on the SRAM's typical view are estimates (section
   8.2).
 * The drop of section 4.1 holds when the chip's grid holds every M9 strap at
   its supply (section 4.2). No run has measured it with fewer feed points.
-* The models' output transitions at 16 fF are up to 9.4 ps shorter than the
+* The models' output transitions at 16 fF are up to 9.7 ps shorter than the
   block's at its pins (section 8.3). The check lists them and does not judge
   them.
+* The SDC views fix each port delay to the register nearest the mean clock
+  arrival at SS, and ``make check-sdc`` compares them at SS only (section
+  8.5).
 
-10. Release 1.2
+10. Release 1.3
 ===============
 
-Release 1.2 adds the read-only register ``SEGMENTS`` at 0x018 and sets the
-revision field of ``ID`` to 2, so ``ID`` resets to 0x54560602 (interface
-specification, section 6.1). No port, pin, clock or latency changes. The
-views in ``views/`` are release 1.2's, written by ``make views`` from the
-final database of run 015 (a development build), which release 1.2's
-release run (run 016) gave again byte for byte. Its LEF equals release 1.1's byte for byte. The
-figures of sections 2 to 8 were measured on release 1.1; on run 015's
-database the model check (``make check-views``) gave the same rows as on
-release 1.1: 76 pass, 48 transition rows listed and not judged, 8
-untimed, no miss, worst -2.4 ps (earliest arrival of ``trk_data[80]`` at
-SS and 16 fF). The 96 new flip-flops join the scan chains, whose lengths
-on the final database of run 015 are given in the following table (``make
-scan-sim`` on that database, 9 of 9 items pass, and the floorplan check's
-chain trace).
+Release 1.3 has the register map of release 1.2: ``SEGMENTS`` at 0x018 and
+``ID`` 0x54560602 (interface specification, section 6.1). A transfer that
+the APB master sets up while ``presetn`` is asserted now completes after
+the reset with the register's value, or with ``apb_pslverr`` high for a
+write to a read-only register or an address outside the map (block
+specification, section 11.3). No port, pin, clock, budget or latency
+changes. Release 1.3 is laid out by a new run of the whole flow (run 017),
+so its placement, tree and routing are new. Its LEF equals that of
+releases 1.1 and 1.2 byte for byte, and its models and SDC views are those
+in ``views/``. The scan chains of run 017 are given in the following table
+(``make scan-sim`` on its final database and the floorplan check's chain
+trace).
 
 ======== ========== ===========
 Chain    Clock      Flip-flops
 ======== ========== ===========
-0        ``clk``    2,335
-1        ``clk``    2,334
-2        ``clk``    2,345
-3        ``clk``    2,357
-4        ``clk``    2,364
-5, 6     ``clk``    2,334 each
+0, 3     ``clk``    2,344 each
+1, 2, 4  ``clk``    2,343 each
+5, 6     ``clk``    2,343 each
 7        ``pclk``   193
 ======== ========== ===========
 
-There are 16,596 scan flip-flops in all. Chains 0, 2, 3 and 7 have an odd
-length, so they return the complement of the pattern shifted in.
+There are 16,596 scan flip-flops in all. Chains 1, 2, 4, 5, 6 and 7 have
+an odd length, so they return the complement of the pattern shifted in.

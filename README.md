@@ -15,89 +15,70 @@ northeast corner cut away for the tracker's line buffers.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture (`make picture`) shows M3 to M7 of the GDS of run 008, which
-the GDS of release 1.1 (run 011) gives byte for byte: the seven banks stand
-as teeth on the north and south edges, and the notch at the northeast is
-empty. The placement of run 008 by unit is in
+The picture (`make picture`) shows M3 to M7 of the GDS of run 017, release
+1.3: the seven banks stand as teeth on the north and south edges, and the
+notch at the northeast is empty. The placement of run 017 by unit is in
 `doc/images/placed.png` (specification, section 8.4).
 
-**Release 1.0 is signed off.** Run 008 rebuilt it from a clean clone in one
-`make signoff` call, and the release run (`signoff run signoff/tvu.toml
---release`) on that build at commit 467e7c1 ended `SIGNOFF PASS tvu: 29
-passed; not applicable: lock, frozen, antenna, levels, faults`, with an
-empty pending list. Every own script passed on the final database.
+**Release 1.3 is signed off.** It mends the APB response of a transfer
+that is set up while `presetn` is asserted, writes the SDC views as plain
+SDC, and is laid out by a new run of the whole flow from sources that hold
+release 1.2's `SEGMENTS` register (section Release 1.3). Its layout run
+(run 017) built every stage from commit 84d6885 in a clone beside the
+locked limits, with the flow on 8 threads; later commits change no input
+of a stage but the repair stage's script (commit 98dd365, from which that
+stage and the GDS were built again) and the bench list of `design.json`,
+after which synthesis gave the same netlist byte for byte. On that build,
+at commit ef298b0, `signoff run signoff/tvu.toml -j 8 --release`
+ended `SIGNOFF PASS tvu: 30 passed; not applicable: frozen, antenna, levels, faults`, with `rebuilt` 7 of 7 and `record` 17 of 17 and an empty
+pending list, and every own script passed on its final database (the SDC
+check after the mend of its comparison side, commit 4193560). The views in `views/` are those of that build.
 
-**Release 1.1 is signed off.** It adds M8 straps to the power grid and
-timing models with the earliest arrival. Its release run (run 011) was
-`make signoff` in one call from a clean clone of commit 6515608 with an
-empty build folder, pinned to 8 cores, which ended `SIGNOFF PASS tvu: 28
-passed` with every own script passing and the checkout unchanged, and then
-`signoff run signoff/tvu.toml -j 10 --release` on that build, which ended
-`SIGNOFF PASS tvu: 29 passed; not applicable: lock, frozen, antenna,
-levels, faults`, with `rebuilt` 5 of 5 and `record` 17 of 17 and an empty
-pending list. The items that stay open are listed under Status.
-
-**Release 1.2 is signed off.** It adds the read-only register `SEGMENTS`
-at 0x018 (tracks split and segments dropped) and sets the `ID` revision to
-2, as an ECO on release 1.1's routed database (specification, section 11).
-Its RTL, bench and model changes are patches in `eco/`, and its sign-off
-configuration is `signoff/tvu_eco.toml`. Its release run (run 016) was
-`make signoff` in one call from a clean clone of commit 947d44b with an
-empty build folder, beside the locked limits so that `lock` is judged, the
-flow on 8 threads: it rebuilt release 1.1's routed database (equal to run
-011's byte for byte), applied the ECO stages, wrote the views and ended
-`SIGNOFF PASS tvu-eco: 31 passed; not applicable: antenna, levels, faults`, with the release bars (`record` 17 of 17), every own
-script passing, an empty pending list and the clone unchanged; `signoff
-run signoff/tvu_eco.toml -j 8 --release` on that build then ended the
-same. The views
-in `views/` equal those of that build. One of the ECO's own targets is
-missed: every net was routed again (section Release 1.2).
+Releases 1.0, 1.1 and 1.2 were signed off on runs 008, 011 and 016
+(sections below).
 
 ## Targets and results
 
-The table gives release 1.1's figures; release 1.2's, which changes
-only a register and its cones, are in the section Release 1.2 below, from
-its release run (run 016, commit 947d44b). The figures of this table come
-from run 011, the release run of release 1.1 at commit 6515608: `make signoff` in one call from a clean clone with an empty build
-folder, pinned to 8 cores, `signoff run --release` on its build and `make
-hold-buffers` on its databases. Its figures equal those of run 009 (commit
-13941b3), and the layout below M8 is that of run 008: the router's 41
-iterations, wire length and via count are the same. The mutant proofs are
-from run 012 (commit 4eba576). Runs are recorded in `runs/`.
+The figures of this table come from run 017, the layout run of release
+1.3: sign-off on its build with the release bars, `make own-checks` on its
+final database, and the flow's logs. The mutant proofs are from run 012
+(commit 4eba576), on the RTL of release 1.1, whose lane and solver are
+those of release 1.3. Runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Track interval, sustained workload | at most 80 cycles | 72 cycles | sign-off bench, run 011 |
-| Window of 256 tracks, from its start to its last record (the next window can start 2 cycles later) | at most 21,250 cycles | 18,662 cycles | sign-off bench, run 011 |
-| Bench runs on the RTL and the netlists | all pass | 16 of 16 items; gatesim 24 of 24 | sign-off bench, gatesim, run 011 |
-| Line and branch coverage | at least 90% | 99.5% of lines, 98.0% of branches | sign-off coverage, run 011 |
-| Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 95.0%; 3 survivors: one proved unable to change an output, two neither killed nor proved (below) | sign-off mutants, run 011; `make prove-mutants`, run 012 |
-| Synthesized cells (limit 1.5 x 100,000) | at most 150,000 | 98,300 (90,740 without buffers and ties) | sign-off size, run 011 |
-| Placed cells | about 108,000 planned (specification, section 1.3; the first estimate was 50,000) | 102,932 | sign-off placement, run 011 |
-| Bounding box, notch | frozen | 256.932 x 160.650 um, notch 102.762 x 72.360 um, vertices as frozen | `make check-floorplan`, run 011 |
-| Utilization over the L | 47% at freeze | 46.2% at the floorplan, 49.9% placed | `make check-floorplan`, run 011 |
-| Global route overflow | 0 | 0 | global route, run 011 |
-| Router violations | 0 | 0 after 41 iterations | detailed route, run 011 |
-| Setup at SS, TT, FF | not negative | +23.0, +166.1, +233.4 ps; shift mode +755.1 ps at SS | sign-off slack, run 011 |
-| Hold at SS, TT, FF | not negative | +17.3, +13.9, +7.5 ps, in both modes | sign-off slack, run 011 |
-| Slew, capacitance, fanout | within limits | 19 of 19 items pass | sign-off electrical, run 011 |
-| Hold buffers | fewest that hold needs | 3,186 (1,562 scan shift, 1,624 functional), 3.1% of placed cells | `make hold-buffers`, run 011 |
-| ECO stage | bounded, ends in minutes | 1 threshold-voltage swap, 0 cells added, 0 nets rerouted | ECO stage, run 011 |
-| RTL against the netlist | equal | 7 of 7 items pass | sign-off rtl, run 011 |
-| Netlist against the layout | equal | 6 of 6 items pass | sign-off equiv, run 011 |
-| Power grid on M8 and M9 | straps on M8 and M9 only | M9 straps 1.6 um every 6 um; 49 M8 straps 0.24 um, every 12.42 um a net, joined to M9 at 191 VDD and 204 VSS stacks | floorplan log and sign-off grid (7 of 7), run 011 |
-| SRAM supplies, LVS, routing | pass | pass | sign-off macros, lvs, routing, run 011 |
-| Static IR drop | at most 3% | 1.60% on VSS (11.2 mV), 1.20% on VDD (8.42 mV), as in run 008 without M8 straps | sign-off ir, run 011 |
-| Power, sustained workload | reported | 68.9 mW (31.4 mW in the SRAMs) | sign-off power, run 011 |
-| DRC | no marker beyond the stock rules | 0 beyond them (34,268 in 17 stock rules, 478 of them M8.S.8 beside the M8 straps; 89 of 442 windows) | sign-off drc, run 011 |
-| SLVT share of cells, routed | at most 28% | 0.6% of 102,932 | `make check-latency`, run 011 |
-| Fixed latencies | gather 4 cycles, broadcast 2 | every hop present, no stage skipped | `make check-latency`, run 011 |
-| Scan chains shift | every chain | 8 of 8 chains (2,335, 6 x 2,334, 161) | `make scan-sim` on the final database, run 011 |
-| Per-lane gather and broadcast | table | gather 70.5 to 161.7 um, slack 368.0 to 411.2 ps; broadcast 52.4 to 85.4 um, slack 605.0 to 654.1 ps | `make lane-table`, run 011 (specification, section 8.5) |
-| Control outputs known after reset | none unknown | 8 passed | `make reset-sim`, run 011 |
-| LEF view | free notch, `obs_` pins on its edges | 3 of 3 items | `make check-lef`, run 011 |
-| Timing models against the block | earliest and latest arrival within 3 ps | no miss: 76 rows pass (worst -2.4 ps, earliest arrival of `trk_data[80]` at SS and 16 fF), 48 transition rows listed, 8 untimed | `make check-views`, run 011 |
-| Committed views equal a fresh build | equal | 5 of 5 in run 011, against the committed views of run 009, which the build gave byte for byte | sign-off rebuilt, run 011 |
+| Track interval, sustained workload | at most 80 cycles | 72 cycles | sign-off bench, run 017 |
+| Window of 256 tracks, from its start to its last record (the next window can start 2 cycles later) | at most 21,250 cycles | 18,662 cycles | sign-off bench, run 017 |
+| Bench runs on the RTL and the netlists | all pass | 16 of 16 items; gatesim 24 of 24 | sign-off bench, gatesim, run 017 |
+| Line and branch coverage | at least 90% | 99.5% of lines, 98.0% of branches | sign-off coverage, run 017 |
+| Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 95.0%; 3 survivors: one proved unable to change an output, two neither killed nor proved (Status) | sign-off mutants, run 017; `make prove-mutants`, run 012 |
+| Synthesized cells (limit 1.5 x 100,000) | at most 150,000 | 98,708 (91,086 without buffers and ties) | sign-off size, run 017 |
+| Placed cells | about 108,000 planned (specification, section 1.3; the first estimate was 50,000) | 102,891 | sign-off placement, run 017 |
+| Bounding box, notch | frozen | 256.932 x 160.650 um, notch 102.762 x 72.360 um, vertices as frozen | `make check-floorplan`, run 017 |
+| Utilization over the L | 47% at freeze | 46.4% at the floorplan, 50.1% placed | `make check-floorplan`, run 017 |
+| Global route overflow | 0 | 0 | global route, run 017 |
+| Router violations | 0 | 0 after 40 iterations | detailed route, run 017 |
+| Setup at SS, TT, FF | not negative | +12.7, +172.9, +233.1 ps; shift mode +768.5 ps at SS | sign-off slack, run 017 |
+| Hold at SS, TT, FF | not negative | +22.1, +14.6, +5.2 ps, in both modes | sign-off slack, run 017 |
+| Slew, capacitance, fanout | within limits | 19 of 19 items pass | sign-off electrical, run 017 |
+| Hold buffers | fewest that hold needs | 2,804 (1,792 scan shift, 1,012 functional), 2.7% of placed cells | `make hold-buffers`, run 017 |
+| Repair stage | bounded, ends in minutes | 2 threshold-voltage swaps, 0 cells added, 0 nets rerouted, 2 minutes | repair stage, run 017 |
+| RTL against the netlist | equal | 7 of 7 items pass (70 of 50,767 compare points on 20,000 random cycles) | sign-off rtl, run 017 |
+| Netlist against the layout | equal | 6 of 6 items pass | sign-off equiv, run 017 |
+| Power grid on M8 and M9 | straps on M8 and M9 only | M9 straps 1.6 um every 6 um; 49 M8 straps 0.24 um, every 12.42 um a net, joined to M9 at 191 VDD and 204 VSS stacks | floorplan log and sign-off grid (7 of 7), run 017 |
+| SRAM supplies, LVS, routing | pass | pass (7, 7 and 6 items) | sign-off macros, lvs, routing, run 017 |
+| Static IR drop | at most 3% | 1.61% on VDD (11.3 mV), 1.58% on VSS (11.1 mV) | sign-off ir, run 017 |
+| Power, sustained workload | reported | 68.9 mW (31.4 mW in the SRAMs) | sign-off power, run 017 |
+| DRC | no marker beyond the stock rules | 0 beyond them (34,338 in 17 stock rules, 484 of them M8.S.8 beside the M8 straps; 89 of 442 windows) | sign-off drc, run 017 |
+| SLVT share of cells, routed | at most 28% | 0.6% of 102,891 | `make check-latency`, run 017 |
+| Fixed latencies | gather 4 cycles, broadcast 2 | every hop present, no stage skipped (32 passed) | `make check-latency`, run 017 |
+| Scan chains shift | every chain | 8 of 8 chains (2,344, 2,343, 2,343, 2,344, 3 x 2,343, 193) | `make scan-sim` on the final database, run 017 |
+| Per-lane gather and broadcast | table | gather 81.2 to 129.3 um, slack 377.1 to 432.5 ps; broadcast 39.0 to 82.2 um, slack 626.8 to 661.6 ps | `make lane-table`, run 017 (specification, section 8.5) |
+| Control outputs known after reset | none unknown | 8 passed | `make reset-sim`, run 017 |
+| LEF view | free notch, `obs_` pins on its edges | 3 of 3 items | `make check-lef`, run 017 |
+| Timing models against the block | earliest and latest arrival within 3 ps | no miss: 76 rows pass (worst -2.3 ps, earliest arrival of `trk_data[75]` at SS and 16 fF), 48 transition rows listed, 8 untimed | `make check-views`, run 017 |
+| SDC views against the flow's constraints | equal within 0.5 ps | equal: every row passes in both modes, largest difference 0.00 ps | `make check-sdc`, run 017 |
+| Committed views equal a fresh build | equal | 7 of 7 | sign-off rebuilt, run 017 |
 
 ## Release 1.0
 
@@ -178,60 +159,98 @@ the following table.
 
 Its figures against release 1.1 are in `runs/016_release_1_2.rst`.
 
+## Release 1.3
+
+Release 1.3 changes the following from release 1.2. The register map, `ID`
+(0x54560602), ports, pins and outline are those of release 1.2.
+
+| Change | Where |
+|---|---|
+| A transfer set up while `presetn` is asserted completes after the reset with the register's value, or with `apb_pslverr` high for a write to a read-only register or an address outside the map | `rtl/tvu_apb.v`; specification, section 11.3; bench run `test=registers,apb_setup_in_reset` |
+| The SDC views are plain SDC of each mode, written back by the timer from the final database, and checked in OpenSTA alone against the flow's constraints | `scripts/views.tcl`, `scripts/check_sdc.tcl`, `make check-sdc`; integration notes, section 8.1 and 8.5 |
+| Release 1.2's change is held in the sources, and the block is laid out by the whole flow in a new run (run 017) | specification, section 11.4 |
+| The per-lane table is that of the delivered layout | `make lane-table`; specification, section 8.5 |
+
+Release 1.2 (run 016, an ECO on release 1.1's routed database) against
+release 1.3 (run 017, the whole flow), by class:
+
+| Class | Run 016 | Run 017 |
+|---|---|---|
+| Setup at SS, TT, FF (function) | +8.5, +165.5, +233.5 ps | +12.7, +172.9, +233.1 ps |
+| Setup at SS, shift mode | +564.1 ps | +768.5 ps |
+| Hold at SS, TT, FF (both modes) | +14.8, +9.9, +3.0 ps | +22.1, +14.6, +5.2 ps |
+| Slew, capacitance, fanout | 19 of 19 | 19 of 19 |
+| Router violations | 0 after 30 iterations (every net routed again) | 0 after 40 iterations, 148 minutes of detailed routing, 34.7 GB |
+| Wire length, vias | 579,165 um, 1,082,110 | 565,679 um, 1,063,791 |
+| DRC beyond the stock rules | 0 (35,504 stock markers, 484 M8.S.8) | 0 (34,338 stock markers, 484 M8.S.8) |
+| Cells synthesized, placed | 98,821, 103,649 | 98,708, 102,891 |
+| Cell area | 15,005 um2 | 14,936 um2 |
+| Hold buffers | 3,186 | 2,804 |
+| IR drop, VDD and VSS | 1.20% (8.39 mV), 1.60% (11.2 mV) | 1.61% (11.3 mV), 1.58% (11.1 mV) |
+| Power, sustained workload | 69.0 mW | 68.9 mW |
+| Repair stage | 2 swaps (the ECO's) | 2 swaps: `scan_in_buffer_5` and the capturing register `lanes[1].unit/multiplier/sum_q[31]`, L to R |
+| Scan chains | 2,335, 2,334, 2,345, 2,357, 2,364, 2,334, 2,334, 193 | 2,344, 2,343, 2,343, 2,344, 2,343, 2,343, 2,343, 193 |
+| Model check | 76 pass, 48 listed, 8 untimed, worst -2.4 ps | 76 pass, 48 listed, 8 untimed, worst -2.3 ps |
+
+Worst setup path at SS: `solver/recip_input_pick[1]` to
+`solver/recip/seed_value[2]`, +12.7 ps. Worst hold at FF:
+`solver/operand_negative[1]` to the scan input of
+`solver/point_mantissa[8]`, +5.2 ps. Record: `runs/017_release_1_3.rst`.
+
 ## Status
 
 Closed:
 - The specification, the interface specification, the review record, the
-  reference model and its cases, the frozen RTL with unit benches and the
+  reference model and its cases, the RTL with unit benches and the
   self-checking top-level testbench; coverage runs in CI.
-- Closure (run 008, again in runs 009 and 011): setup and hold at every corner and in both modes,
-  slew, the RTL comparison, equivalence of netlist and layout, LVS, DRC,
-  routing, grid, IR drop and every own script pass. The hold miss of run 007
-  at a bank input was caused by the banks' long clock wires, and the flow's
-  repairs now give the bank inputs 10 ps more hold margin. The ECO stage
-  mends small misses by threshold-voltage swaps, which need no routing, and
-  ends in minutes.
+- Closure (run 017, as in runs 008 to 016): setup and hold at every corner
+  and in both modes, slew, the RTL comparison, equivalence of netlist and
+  layout, LVS, DRC, routing, grid, IR drop and every own script pass. The
+  repair stage mends small misses by threshold-voltage swaps on the data
+  path or on the capturing register, which need no routing, and ends in
+  minutes.
 - The outline is frozen as fixed vertices, and the floorplan check fails
   when it moves.
-- Hand-off views: LEF, late and early timing models committed and held to
-  a fresh build, the models checked against the block on the earliest and
-  latest arrival with no miss (runs 009 and 011), and the integration notes.
-- Release 1.2 (run 016): `make signoff` in one call from a clean clone of
-  commit 947d44b rebuilt release 1.1, applied the ECO, and passed sign-off
-  with the release bars, the `[frozen]` check on release 1.1's database
-  and every own script.
-- Power grid on M8 and M9 (runs 009 and 011): 49 M8 straps across the M9 straps,
-  joined at every same-net crossing through the rails' stacks. The drop is
-  that of run 008, since every M9 strap is taken as an ideal supply.
+- Hand-off views: LEF, late and early timing models and the SDC of both
+  modes committed and held to a fresh build, the models checked against
+  the block on the earliest and latest arrival with no miss, the SDC views
+  checked in OpenSTA alone against the flow's constraints, and the
+  integration notes.
+- Power grid on M8 and M9: 49 M8 straps across the M9 straps, joined at
+  every same-net crossing through the rails' stacks. The drop is taken
+  with every M9 strap as an ideal supply.
 
 Open:
-- One of the ECO's own targets is missed in release 1.2's release run
-  (run 016): nets rerouted, since the ECO's incremental routing, which
-  holds the other nets' wires, did not route the patch clean in three
-  series of three attempts (runs 014 and 015), and the release routes
-  every net again on the kept guides (102,798 nets, target 8,000).
-- Three surviving mutants are not killed by any test. Each changes an
-  output of its own unit, and by the RTL's gating the difference never
-  reaches an output of the block. For lane 5's word-present term at grid
-  points without a track (mutant 23) the block-level proof shows this
-  (`make prove-mutants`, run 010: PDR on a miter of the block and the
-  mutant that shares every register outside the mutant's cone, proved in
-  83 s). The reset write of the solver's second history word (24) and the
-  solver's segment-B wait flag on a regrid (98) are neither killed nor
-  proved: the proof ends undecided for both, also with the test inputs
-  held at their function values (run 012), which showed the trace of
-  mutant 24 in run 010 to be spurious.
+- Release 1.2's ECO missed one of its own targets (nets rerouted, run
+  016). Release 1.3 is not an ECO, so the target does not apply to it.
+- Three surviving mutants are not killed by any test (sign-off mutants,
+  run 017: 23, 24 and 98). Each changes an output of its own unit, and by
+  the RTL's gating the difference never reaches an output of the block.
+  For lane 5's word-present term at grid points without a track (mutant
+  23) the block-level proof shows this (`make prove-mutants`, run 010: PDR
+  on a miter of the block and the mutant that shares every register
+  outside the mutant's cone, proved in 83 s). The reset write of the
+  solver's second history word (24) and the solver's segment-B wait flag
+  on a regrid (98) are neither killed nor proved: the proof ends undecided
+  for both, also with the test inputs held at their function values (run
+  012). The proofs ran on release 1.1's RTL and were not run again on
+  release 1.3's, whose lane and solver are unchanged.
 - The M8 straps pass within 0.13 um of the other net's stack pads, so the
-  deck's M8.S.8 rule (1 um beside an edge of 1 um or more) marks them: 478
-  markers in runs 009 and 011 (484 in release 1.2's run 016, on the same
-  straps), in a rule that sign-off counts as one that stock blocks break too.
-- Soft placement regions stay off (GPL-0302). Lane 3 and lane 5 lie away
-  from one of their banks and the solver fills the east arm (specification,
-  section 8.4).
-- The repair stage's buffering path ran in no successful run (swaps
-  sufficed in runs 008 to 016): when swaps cannot mend a miss, the stage
-  may still stop on DRT-1231 as in runs 005 to 007.
-- The models' output transitions at 16 fF are up to 9.4 ps shorter than
+  deck's M8.S.8 rule (1 um beside an edge of 1 um or more) marks them
+  (484 markers in run 017), in a rule that sign-off counts as one that
+  stock blocks break too.
+- Soft placement regions stay off (GPL-0302), so some lanes lie away from
+  one of their banks (specification, section 8.4).
+- The repair stage's buffering path has not completed in any run. In run
+  017 it started once, before the capturing register's swap was added,
+  and its detailed route of the whole block stood at 736 violations after
+  two iterations when it was stopped; the swap then mended the miss.
+- The SDC views fix each port delay to the register nearest the mean clock
+  arrival at SS. Sign-off chooses the register again at each corner, so
+  at FF the views' port slacks can differ from sign-off's (by up to 1.6 ps
+  of hold on a port, in a trial on a database after the clock tree);
+  `make check-sdc` compares at SS only.
+- The models' output transitions at 16 fF are up to 9.7 ps shorter than
   the block's at its pins; the model check lists and does not judge them
   (integration notes, section 8.3).
 - The figures that rest on the SRAM's typical-only view are estimates.
@@ -240,8 +259,11 @@ Open:
 
 ## RTL freeze
 
-The RTL is frozen at the contents of `rtl/` as of commit 8a0ce85, the last
-commit that changed it. The runs of the first pass to GDS (runs 004 and 005)
+The RTL was frozen at the contents of `rtl/` as of commit 8a0ce85 for
+releases 1.0 and 1.1. Release 1.2's change (the `SEGMENTS` register) and
+release 1.3's (the APB response in reset) are the only changes since
+(specification, section 11), and commit 84d6885 is the last that changed
+`rtl/`. The runs of the first pass to GDS (runs 004 and 005)
 called for no RTL change: their misses were in the flow and the
 configuration. The outline that 47% utilization over the L gives for the
 synthesized netlist of the frozen RTL, after cells that drive only constants
@@ -258,7 +280,7 @@ run 005, section 8.1 of the specification).
 | Standard cells and SRAMs over the core L | 12,852.6 + 2,625.4 um2, 47.0% |
 
 From freeze on, an RTL change needs a reason from a report, a review or a
-failing test.
+failing test. The outline stayed frozen through both changes.
 
 ## Hand-off views
 
@@ -282,9 +304,15 @@ holds each of them to a fresh build (`[[rebuilt]]`). The models are written with
 derates, which the chip applies. `make check-views` reads the late and
 early models as a chip's timer does and compares setup, hold and the
 latest and earliest arrival with the block's own port timing at 4 and
-16 fF: on runs 009 and 011 no row misses. `make check-views-fault` must fail on
+16 fF: on run 017 no row misses. `make check-views-fault` must fail on
 models with a moved setup arc, a missing hold arc, and a latest and an
-earliest arrival that are too late, and did on run 009. The integration
+earliest arrival that are too late, and did on run 009. `make check-sdc`
+reads each SDC view in OpenSTA alone, on the netlist and SPEF of the
+views, and compares the slacks, the unconstrained endpoints and the
+constraints as the timer writes them back with those of the flow's own
+constraints on the final database, within 0.5 ps; `make
+check-sdc-fault` must fail on a view with an output delay removed, with a
+`source` line, and with a port that does not exist. The integration
 notes (`doc/integration.rst`) give the outline, pins, supplies, clocks,
 budgets, scan, how a chip reads the models and the model check.
 
@@ -303,9 +331,9 @@ runs the unit benches and the four-state reset simulation, runs `signoff
 run signoff/tvu.toml --only lock,design,bench,coverage,mutants` beside the
 flow through global placement, runs `signoff run --early` on the placed
 database, and runs the floorplan check, the fixed-latency check and the
-scan shift simulation through every chain. On commit 4e2b57a it took 33
-minutes from a clean clone with an empty HOME, pinned to 7 cores beside
-the layout run of release 1.3 (the mutant run alone took 10 minutes).
+scan shift simulation through every chain. On commit ef298b0 it took 24
+minutes from a clean clone with an empty HOME, pinned to 8 cores beside
+release 1.3's sign-off run.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS (one make
 call a stage) with its repair stage, writes the hand-off views, and runs
@@ -321,7 +349,7 @@ the content of its inputs changes, not their dates.
 | `make floorplan` | constants swept to ties, L-shaped outline, banks on the strap phase, pins, taps, power grid with the M8 straps |
 | `make place` | scan flops, global placement, chains stitched by placement |
 | `make resize`, `cts`, `grt`, `route`, `final`, `gds` | the layout stages, each from the database of the one before |
-| `make eco`, `eco-gds` | repair on the routed database: threshold-voltage swaps first, then buffering with incremental routing for what swaps cannot mend; the final report and GDS (variant `base-eco`) |
+| `make eco`, `eco-gds` | repair on the routed database: threshold-voltage swaps on the data path and on the capturing register first, then buffering with incremental routing for what swaps cannot mend; the final report and GDS (variant `base-eco`) |
 | `make functions` | the function checks, as CI runs them |
 | `make views` | hand-off views of the final database (`HANDOFF=...` names another) |
 | `make signoff` | every stage, the views, the whole sign-off run of `signoff/tvu.toml` and the own scripts |
