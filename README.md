@@ -398,3 +398,5 @@ repository.
 | `scripts/` | own checks and reports |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | run table and run records |
+| `views/` | committed LEF, timing models and SDC views of run 017 |
+| `eco/` | release 1.2's source patches on release 1.1, with its ECO scripts in `flow/` and `scripts/` and `signoff/tvu_eco.toml`; they run at commit c666871 |
