@@ -320,7 +320,7 @@ functions:
 
 # The function checks run beside the flow to global placement, as a second
 # make of their own: the flow's stages must not run side by side.
-ci: model cases-current unit reset-sim
+ci: model cases-current unit reset-sim bench-faults
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory functions > $(SIGNOFF_OUT)/functions.log 2>&1 & functions=$$!; \
 	status=0; \
@@ -449,6 +449,23 @@ hold-buffers:
 
 own-checks-fail:
 	bash scripts/own_checks_fail.sh
+
+# ---------------------------------------------------------------------------
+# The top-level bench on RTL with one-line faults (tests/cases/faults), each
+# of which its named run must fail; and once on the RTL as it is, which the
+# script must report as not caught
+# ---------------------------------------------------------------------------
+
+.PHONY: bench-faults bench-faults-bad
+
+bench-faults:
+	bash scripts/bench_faults.sh
+
+bench-faults-bad:
+	mkdir -p build
+	BENCH_FAULTS_OUT=build/bench_faults_bad bash scripts/bench_faults.sh --bad > build/bench_faults_bad.log 2>&1; \
+		test $$? -eq 1 || { cat build/bench_faults_bad.log; echo "bench-faults-bad: the script did not fail"; exit 1; }
+	grep '^NOT CAUGHT admit_strict' build/bench_faults_bad.log
 
 # ---------------------------------------------------------------------------
 # Block-level proofs for the surviving mutants (not in CI, about 20 minutes)

@@ -36,7 +36,7 @@
       "+test=workload +timing",
       "+test=splits +timing",
       "+test=cases +cases=limits,tags,segments_split2,segments_split0 +timing",
-      "+test=backpressure +case=splits3 +seed=2",
+      "+test=backpressure,admission +case=splits3 +seed=2",
       "+test=core_reset +case=splits1 +second_case=small +seed=3",
       "+test=apb_reset +case=splits3 +seed=4",
       "+test=resets +case=small +seed=5",

@@ -81,8 +81,10 @@ The cases of the second reading are given in the following table.
             window and never recovers.                     that keeps a segment, else left unchanged.
 15 moderate A track ID reused by the tracker within the    The interface specification restricts reuse    Bench run ``test=random`` on case ``reuse``:
             window is solved with the old feature.         to IDs unseen for ``LANES`` windows.           gaps of 0 to 3 frames and of exactly ``LANES``.
-16 serious  With an eight-entry FIFO a sink at 60 cycles   16-entry FIFO, the new track counted in the    Bench run ``test=backpressure`` with a sink that
-            per record blocks starts and breaks 20 us.     admission, starts only on the 72-cycle grid.   takes a record every 60 cycles.
+16 serious  With an eight-entry FIFO a sink at 60 cycles   16-entry FIFO, the new track counted in the    Bench run ``test=backpressure,admission``: a
+            per record blocks starts and breaks 20 us.     admission, starts only on the 72-cycle grid.   sink that takes a record every 60 cycles, and
+                                                                                                          one that stalls at random with each record's
+                                                                                                          cycle held to the admission rule.
 == ======== ============================================== ============================================== =================================================
 
 3. Release 1.2

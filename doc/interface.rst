@@ -245,7 +245,10 @@ A window processes all 256 track IDs in order. Tracks start on a grid of 72
 cycles. A track starts only when the record FIFO (16 entries) has two free
 entries for every track in flight, the new one included, as the FIFO stands
 4 cycles before the grid point. Otherwise its start
-moves to the next grid point.
+moves to the next grid point. A record counts in the FIFO from the cycle in
+which it is written (cycle 297 or 298 of its track) to the cycle in which it
+transfers on the record port, that cycle included, and a track is in flight
+from its grid point until its records are written, also when it has none.
 
 The window contains the newest frame and the ``LANES - 1`` frames before it.
 Window slot 0 is the oldest frame and slot ``LANES - 1`` the newest. After

@@ -376,6 +376,13 @@ module tvu_tb;
   localparam int SINK_RATE   = 2;
   localparam int SINK_RATE_CYCLES = 60;
 
+  // trk_valid in each cycle of a case, for the admission reference
+  localparam int LINK_LOG = 1 << 21;
+  bit           link_log [0:LINK_LOG-1];
+  bit           link_logging;
+  longint       link_log_base;
+  longint       link_log_cycles;
+
   always @(negedge clk) begin
     if (obs_restart || !(obs_valid && !obs_taken && obs_enable)) begin
       if (obs_gap_left > 0) begin
@@ -522,6 +529,12 @@ module tvu_tb;
           record_cycle[record_next] = cycle;
         end
         record_next = record_next + 1;
+      end
+
+      if (link_logging) begin
+        if (cycle - link_log_base < LINK_LOG)
+          link_log[cycle - link_log_base] = (trk_valid === 1'b1);
+        link_log_cycles = cycle - link_log_base + 1;
       end
     end
 
@@ -893,11 +906,15 @@ module tvu_tb;
     obs_restart      = 1;
     pose_restart     = 1;
     last_progress    = cycle;
+    link_log_base    = cycle;
+    link_log_cycles  = 0;
+    link_logging     = 1;
     segments_start();
   endtask
 
   task automatic stop_streams();
     segments_stop();
+    link_logging = 0;
     @(posedge clk);
     obs_enable  = 0;
     pose_enable = 0;
@@ -1087,10 +1104,217 @@ module tvu_tb;
       fail("no case given");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Admission reference
+  // ---------------------------------------------------------------------------
+
+  // The rules of the Interface specification, section 4 (a track starts at a grid point only
+  // when the record FIFO of 16 entries has two free entries for every track in flight, the
+  // new one included, as it stands 4 cycles before the grid point), and of the Block
+  // specification, section 6.3 (grid points at W + 4 + 72 g, records written at cycles 297
+  // (A) and 298 (B) of their track and shown in the next cycle, the next window in the cycle
+  // after the last write-back, cycle 300 of the last track). From the cycles in which the
+  // sink took each record, the reference decides every admission and gives the cycle in
+  // which each record must reach trk_valid: its own cycle, or the cycle after the previous
+  // record's transfer if that is later. A track is in flight from its grid point until its
+  // records are written, also when it has none; a record counts in the FIFO from the cycle
+  // in which it is written to the cycle of its transfer, that cycle included. It needs
+  // streams without gaps and a case without drops, so that each window starts as soon as
+  // the previous one has finished, and the first record to leave an empty FIFO gives the
+  // start of its window. It counts the grid points at which the free entries equal the
+  // need and those at which they are one short, and fails unless both occur.
+  longint rec_shown [0:MAX_RECORDS-1];
+  int     admission_equal [0:4];
+  int     admission_short [0:4];
+
+  function automatic bit link_valid(input longint at);
+    if (at < link_log_base || at - link_log_base >= link_log_cycles || at - link_log_base >= LINK_LOG)
+      return 1'b0;
+    return link_log[at - link_log_base];
+  endfunction
+
+  task automatic check_admission(input string name);
+    int         track_first [0:255];
+    int         track_count [0:255];
+    bit         admitted [0:3];
+    int         window;
+    int         first_window;
+    int         rec;
+    int         assigned;
+    int         written;
+    int         taken;
+    int         next_track;
+    int         last_slot;
+    int         slot;
+    int         in_flight;
+    int         free_entries;
+    int         need;
+    int         track;
+    int         previous_track;
+    int         wrong;
+    int         equal_total;
+    int         short_total;
+    logic [3:0] tag;
+    longint     start;
+    longint     sample;
+    longint     first_rise;
+    longint     due;
+    longint     rise;
+
+    for (int k = 0; k < 5; k++) begin
+      admission_equal[k] = 0;
+      admission_short[k] = 0;
+    end
+    if (record_total == 0 || record_next != record_total) begin
+      fail($sformatf("case %s: admission reference needs every record, %0d of %0d received", name, record_next, record_total));
+      return;
+    end
+    if (expect_frame_drops != 0 || expect_pose_drops != 0 || expect_windows > MAX_FRAMES) begin
+      fail($sformatf("case %s: admission reference needs a case without drops", name));
+      return;
+    end
+    if (link_log_cycles == 0 || link_log_cycles > LINK_LOG) begin
+      fail($sformatf("case %s: link log holds %0d cycles, outside 1 to %0d", name, link_log_cycles, LINK_LOG));
+      return;
+    end
+
+    // the window of the first record, and its start from the first rise of trk_valid
+    first_window = -1;
+    for (int k = 0; k < expect_windows && first_window < 0; k++)
+      if (frame_tags[k] == record_expected[0][84:81])
+        first_window = k;
+    first_rise = -1;
+    for (longint c = 0; c < link_log_cycles && first_rise < 0; c++)
+      if (link_log[c])
+        first_rise = link_log_base + c;
+    if (first_window < 0 || first_rise < 0) begin
+      fail($sformatf("case %s: admission reference finds no window for record 0 or no rise of trk_valid", name));
+      return;
+    end
+    start = first_rise - (4 + TRACK_GRID * longint'(record_expected[0][92:85]) + 298 + longint'(record_expected[0][93]));
+
+    rec      = 0;
+    assigned = 0;
+    written  = 0;
+    taken    = 0;
+    for (window = first_window; window < expect_windows; window++) begin
+      tag = frame_tags[window];
+      if (window + 1 < expect_windows && frame_tags[window + 1] == tag) begin
+        fail($sformatf("case %s: windows %0d and %0d share tag %0d, which the admission reference cannot tell apart", name, window, window + 1, tag));
+        return;
+      end
+
+      // this window's records, in track order
+      for (int t = 0; t < 256; t++) begin
+        track_first[t] = -1;
+        track_count[t] = 0;
+      end
+      previous_track = -1;
+      while (rec < record_total && record_expected[rec][84:81] == tag) begin
+        track = int'(record_expected[rec][92:85]);
+        if (track < previous_track || (track == previous_track && !record_expected[rec][93])) begin
+          fail($sformatf("case %s: record %0d out of track order, which the admission reference cannot follow", name, rec));
+          return;
+        end
+        if (track_count[track] == 0)
+          track_first[track] = rec;
+        track_count[track] = track_count[track] + 1;
+        previous_track = track;
+        rec = rec + 1;
+      end
+
+      // one admission decision at each grid point
+      for (int k = 0; k < 4; k++)
+        admitted[k] = 0;
+      next_track = 0;
+      last_slot  = 0;
+      slot       = 0;
+      while (next_track < 256) begin
+        sample = start + TRACK_GRID * longint'(slot);
+        while (written < assigned && rec_shown[written] - 1 <= sample)
+          written = written + 1;
+        while (taken < record_total && record_cycle[taken] < sample)
+          taken = taken + 1;
+        in_flight    = int'(admitted[0]) + int'(admitted[1]) + int'(admitted[2]) + int'(admitted[3]);
+        free_entries = 16 - (written - taken);
+        need         = 2 * (in_flight + 1);
+        if (free_entries < 0 || free_entries > 16) begin
+          fail($sformatf("case %s: admission reference counts %0d free entries at window %0d grid point %0d", name, free_entries, window, slot));
+          return;
+        end
+        if (free_entries == need)
+          admission_equal[in_flight] = admission_equal[in_flight] + 1;
+        if (free_entries == need - 1)
+          admission_short[in_flight] = admission_short[in_flight] + 1;
+        admitted[slot % 4] = (free_entries >= need);
+        if (free_entries >= need) begin
+          if (track_count[next_track] > 0) begin
+            if (track_first[next_track] != assigned) begin
+              fail($sformatf("case %s: admission reference lost the record order at track %0d of window %0d", name, next_track, window));
+              return;
+            end
+            for (int j = track_first[next_track]; j < track_first[next_track] + track_count[next_track]; j++)
+              rec_shown[j] = start + 4 + TRACK_GRID * longint'(slot) + 298 + longint'(record_expected[j][93]);
+            assigned = assigned + track_count[next_track];
+          end
+          last_slot  = slot;
+          next_track = next_track + 1;
+        end
+        slot = slot + 1;
+        if (slot > 256 + 100000) begin
+          fail($sformatf("case %s: admission reference finds window %0d unfinished after %0d grid points", name, window, slot));
+          return;
+        end
+      end
+      start = start + 4 + TRACK_GRID * longint'(last_slot) + 300;
+    end
+    if (rec != record_total || assigned != record_total) begin
+      fail($sformatf("case %s: admission reference placed %0d of %0d records in windows", name, assigned, record_total));
+      return;
+    end
+
+    // each record reaches trk_valid in the cycle that the reference gives
+    wrong = 0;
+    for (int i = 0; i < record_total; i++) begin
+      due = rec_shown[i];
+      if (i > 0 && record_cycle[i - 1] + 1 > due)
+        due = record_cycle[i - 1] + 1;
+      rise = (i > 0) ? record_cycle[i - 1] + 1 : link_log_base;
+      while (rise <= record_cycle[i] && !link_valid(rise))
+        rise = rise + 1;
+      if (rise != due) begin
+        wrong = wrong + 1;
+        if (wrong <= 5)
+          fail($sformatf("case %s: record %0d (%s) reached trk_valid at cycle %0d, the admission reference gives %0d",
+                         name, i, describe(record_expected[i]), rise, due));
+      end
+    end
+
+    equal_total = 0;
+    short_total = 0;
+    for (int k = 0; k < 5; k++) begin
+      equal_total = equal_total + admission_equal[k];
+      short_total = short_total + admission_short[k];
+    end
+    $display("case %s: admission reference, %0d records, %0d off; free entries equal to the need at %0d %0d %0d %0d %0d and one short at %0d %0d %0d %0d %0d grid points, 0 to 4 tracks in flight",
+             name, record_total, wrong,
+             admission_equal[0], admission_equal[1], admission_equal[2], admission_equal[3], admission_equal[4],
+             admission_short[0], admission_short[1], admission_short[2], admission_short[3], admission_short[4]);
+    if (equal_total == 0 || short_total == 0)
+      fail($sformatf("case %s: the sink never brought the FIFO to the admission bound (%0d grid points at it, %0d one short)", name, equal_total, short_total));
+  endtask
+
   // random gaps and stalls on every link, then a sink at one record every 60 cycles
   task automatic test_backpressure();
     run_case(case_name, pick(random_flow, 20, 50), pick(random_flow, 20, 50), SINK_RANDOM);
     run_case(case_name, 0, 0, SINK_RATE);
+  endtask
+
+  // Streams without gaps into a sink that stalls at random, each record's cycle held to the
+  // admission reference.
+  task automatic test_admission();
+    run_case(case_name, 0, 0, SINK_RANDOM);
+    check_admission(case_name);
   endtask
 
   task automatic test_random();
@@ -1887,6 +2111,7 @@ module tvu_tb;
       "registers":    test_registers();
       "pose_reset":   test_pose_reset();
       "apb_setup_in_reset": test_apb_setup_in_reset();
+      "admission":    test_admission();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1947,6 +2172,9 @@ module tvu_tb;
     sink_mode           = SINK_ALWAYS;
     sink_stall_left     = 0;
     sink_last_take      = 0;
+    link_logging        = 0;
+    link_log_base       = 0;
+    link_log_cycles     = 0;
     record_next         = 0;
     trk_stalled         = 0;
     trk_stalled_data    = 0;
