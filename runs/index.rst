@@ -30,6 +30,7 @@ Run   Stage reached            Commit       WNS      TNS    Hold    Overflow   D
 015   ECO GDS, sign-off        working tree +8.5     0      +2.99   0          0     n/a          ``015_segments_eco_routed.rst``
 016   GDS, release run of 1.2  947d44b      +8.5     0      +2.99   0          0     n/a          ``016_release_1_2.rst``
 017   GDS, release run of 1.3  ef298b0      +12.7    0      +5.20   0          0         12,931       ``017_release_1_3.rst``
+018   bench, admission test    3e5cc00      n/a      n/a    n/a     n/a        n/a   n/a          ``018_admission_test.rst``
 ===== ======================== ============ ======== ====== ======= ========== ===== ============ ===================================
 
 Run 004, 005, 007, 008, 009, 011, 015, 016 and 017 figures are sign-off's (setup, hold, DRC markers beyond the

@@ -37,6 +37,13 @@ check after the mend of its comparison side, commit 4193560). The views in `view
 Releases 1.0, 1.1 and 1.2 were signed off on runs 008, 011 and 016
 (sections below).
 
+Commit 3e5cc00, after the release, adds the bench's test `admission`,
+which holds each record's cycle to the admission rule with the record FIFO
+at its bound, and a bench fault regression (`make bench-faults`) to CI. It
+changes no RTL, constraint or flow input, so release 1.3's layout, views
+and sign-off stand; the test has run on the RTL only (run 018). The
+figures of this page are from run 017 unless a row names run 018.
+
 ## Targets and results
 
 The figures of this table come from run 017, the layout run of release
@@ -49,7 +56,9 @@ those of release 1.3. Runs are recorded in `runs/`.
 |---|---|---|---|
 | Track interval, sustained workload | at most 80 cycles | 72 cycles | sign-off bench, run 017 |
 | Window of 256 tracks, from its start to its last record (the next window can start 2 cycles later) | at most 21,250 cycles | 18,662 cycles | sign-off bench, run 017 |
-| Bench runs on the RTL and the netlists | all pass | 16 of 16 items; gatesim 24 of 24 | sign-off bench, gatesim, run 017 |
+| Bench runs on the RTL and the netlists | all pass | 16 of 16 items; gatesim 24 of 24 (run 017). With test `admission` (commit 3e5cc00): 16 of 16 on the RTL, not run on the netlists | sign-off bench, gatesim, run 017; sign-off bench, run 018 |
+| A track starts only with two free FIFO entries for each track in flight (interface specification, section 4) | each record's cycle as the rule gives, the FIFO at its bound | 1,276 records, 0 off; 201 grid points at the bound, 137 one short | test `admission`, run 018 |
+| A bench fault that admits a track with one free entry more than the rule | the bench fails | caught | `make bench-faults`, run 018 and CI |
 | Line and branch coverage | at least 90% | 99.5% of lines, 98.0% of branches | sign-off coverage, run 017 |
 | Mutants caught | at least 85% of 30, 70% of 20 in control | 93.3%, 95.0%; 3 survivors: one proved unable to change an output, two neither killed nor proved (Status) | sign-off mutants, run 017; `make prove-mutants`, run 012 |
 | Synthesized cells (limit 1.5 x 100,000) | at most 150,000 | 98,708 (91,086 without buffers and ties) | sign-off size, run 017 |
@@ -202,7 +211,9 @@ Worst setup path at SS: `solver/recip_input_pick[1]` to
 Closed:
 - The specification, the interface specification, the review record, the
   reference model and its cases, the RTL with unit benches and the
-  self-checking top-level testbench; coverage runs in CI.
+  self-checking top-level testbench; coverage runs in CI. The bench holds
+  each record's cycle to the admission rule with the FIFO at its bound
+  (test `admission`), and CI shows it failing on a strict admission.
 - Closure (run 017, as in runs 008 to 016): setup and hold at every corner
   and in both modes, slew, the RTL comparison, equivalence of netlist and
   layout, LVS, DRC, routing, grid, IR drop and every own script pass. The
@@ -253,6 +264,9 @@ Open:
 - The models' output transitions at 16 fF are up to 9.7 ps shorter than
   the block's at its pins; the model check lists and does not judge them
   (integration notes, section 8.3).
+- Test `admission` has run on the RTL only; the gate-level runs of
+  sign-off (`gatesim`) have not run it, since no layout was built after
+  it was added (run 018).
 - The figures that rest on the SRAM's typical-only view are estimates.
 - A single strong outlier that arrives in a new frame can pull the pass-one
   point so far that the whole track fails the gate (specified behaviour).
@@ -327,13 +341,13 @@ edges.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-checks, checks that the committed cases are what the generator writes,
-runs the unit benches and the four-state reset simulation, runs `signoff
+runs the unit benches, the four-state reset simulation and the bench on
+RTL with each fault of `tests/cases/faults/` (`make bench-faults`), runs `signoff
 run signoff/tvu.toml --only lock,design,bench,coverage,mutants` beside the
 flow through global placement, runs `signoff run --early` on the placed
 database, and runs the floorplan check, the fixed-latency check and the
-scan shift simulation through every chain. On commit ef298b0 it took 24
-minutes from a clean clone with an empty HOME, pinned to 8 cores beside
-release 1.3's sign-off run.
+scan shift simulation through every chain. On commit 3e5cc00 it took 23
+minutes from a clean clone with an empty HOME, pinned to 14 cores.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS (one make
 call a stage) with its repair stage, writes the hand-off views, and runs
@@ -361,6 +375,7 @@ the content of its inputs changes, not their dates.
 | `make reset-sim` | four-state reset simulation (Icarus), no unknown control output |
 | `make scan-sim` | shift through every scan chain (Verilator), of the placed netlist or of `SCAN_DB` |
 | `make unit` | unit benches of the solver, lane, tree, interface units and handshake |
+| `make bench-faults`, `bench-faults-bad` | the top-level bench built on RTL with each one-line fault of `tests/cases/faults/`, whose named run must fail (about 2 minutes a fault); and once without the fault, which the script must report as not caught |
 | `make model` | model self-checks and the reciprocal table check |
 | `make function` | sign-off function checks |
 | `make early` | sign-off early checks on the placed database |
@@ -393,7 +408,7 @@ repository.
 | `rtl/` | Verilog, one module per file |
 | `tb/` | top-level testbench |
 | `model/` | reference model, case generator, model self-checks |
-| `tests/` | generated cases (`tests/cases/`) and unit benches (`tests/unit/`) |
+| `tests/` | generated cases (`tests/cases/`), faults for the bench (`tests/cases/faults/`) and unit benches (`tests/unit/`) |
 | `flow/` | ORFS settings, constraints and hook scripts |
 | `scripts/` | own checks and reports |
 | `signoff/` | sign-off configuration and the specification's limits |
